@@ -1,0 +1,314 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Architecture, schedule, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+==============================================
+Price-Level Index Engine: Specification
+==============================================
+
+1 Design
+========
+
+``price_index`` is one of the four best-price engines of the trading ASIC, one
+for each 25GbE market-data feed. It keeps the price levels of 128 books (64
+instruments, bid and ask) in a three-level bitmap trie and answers every update
+with the top of the updated book, 20 cycles later, at one update every four
+cycles (201 million a second at 805.66 MHz). It is implemented flat in ASAP7 on a
+reduced stack of seven metals (M1 to M7). What is seen at the ports is given in
+the Price-Level Index Engine: Interface document.
+
+A book maps a 16-bit tick offset onto the trie. Bits 15:10 are the root index r,
+bits 9:4 the mid index m and bits 3:0 the leaf slot s. A root bitmap and a mid
+node hold 64 bits and a leaf node 16 bits. A set bit means that the child below
+it holds at least one level. The best level is the lowest set path of an ask
+book and the highest of a bid book.
+
+2 Memories
+==========
+
+All memories are ASAP7 fakeram macros, each behind a wrapper module. They are
+single-port, with one read or one write a cycle and no write mask, so every
+partial write is a read-modify-write. Read data is valid only in the cycle after
+the read. The wrappers hold the chip enable low during scan shift.
+
+.. table:: Memories
+
+   ==========  ================  =====  ============================  ===============
+   Memory      Macro             Count  Word                          Address
+   ==========  ================  =====  ============================  ===============
+   RB          fakeram7_128x64   1      root bitmap                   book
+   RP          fakeram7_256x256  1      32 mid pointers of 8 bits     {book, r[5]}
+   MB          fakeram_256x64    1      mid bitmap                    mid node
+   MP0 to MP3  fakeram_256x128   4      16 leaf pointers of 8 bits    mid node
+   LB          fakeram7_256x32   1      leaf bitmap in bits 15:0      leaf node
+   REC0-REC15  fakeram_256x64    16     level record                  leaf node
+   ==========  ================  =====  ============================  ===============
+
+The MP bank is m[5:4] and the REC bank is s. A level record holds the quantity
+(32 bits), the order count (16 bits) and the level sequence (16 bits).
+
+Mid and leaf nodes come from two pools of 256. The node allocator keeps a free
+bitmap and a free count for each pool and gives the lowest free node. Memory
+contents are undefined after power-up and after reset, so read data of a newly
+allocated node is taken as zero, and a 128-bit book-valid register makes a book
+read as empty until its first insert has written its root bitmap. A 64-bit
+anchor-valid register marks the instruments whose anchor has been written.
+
+3 Units
+=======
+
+.. table:: Units
+
+   ========================  ==================================================
+   Module                    Work
+   ========================  ==================================================
+   ingress_decoder           input register, anchors, offset and range check,
+                             configuration, status counters, frame alignment
+   update_walker             key-path reads, bitmap, pointer and record rewrite,
+                             allocation on insert, free cascade on delete
+   node_allocator            free bitmaps and counts of the mid and leaf pools
+   hazard_unit               forwarding from the update one frame ahead
+   best_price_descender      priority encode and pointer select at each level
+   output_formatter          price, record assembly, latency alignment
+   sram_*, clock_gate,       macros, ICG cells with test enable, clock
+   clock_mux                 selection
+   ========================  ==================================================
+
+4 Pipeline and memory schedule
+==============================
+
+4.1 Frames
+----------
+
+A free-running phase counter, restarted by reset, divides time into frames of
+four cycles. The decoder registers a packet, computes its offset in the next
+cycle and waits 0 to 3 cycles for the next frame start. At most one packet falls
+in a frame. Cycle 0 below is the frame start, and every memory access has a fixed
+cycle, so each memory has four slots a frame, one for each phase.
+
+.. table:: Memory schedule (cycle in the frame)
+
+   ==========  ===========  ============  ==============================
+   Memory      Walker read  Walker write  Descender read
+   ==========  ===========  ============  ==============================
+   RB          0            7             none, the walker's bitmap is used
+   RP          0            2             7
+   MB          2            7             9
+   MP bank     2            8             9, all four banks
+   LB          4            9             11
+   REC bank    4            9             11, all sixteen banks
+   ==========  ===========  ============  ==============================
+
+The phases of one memory's accesses differ, so two frames never collide. Each
+write lands before the same update's descender read. Except for RP, the next
+update's write lands after it. The next update changes only RP fields whose root
+bit is clear in the current update's final bitmap, and the descender never
+selects those.
+
+The walker forms the new leaf bitmap and record in cycle 5, and the new mid and
+root bitmaps in cycle 6. The descender encodes the root bitmap in cycle 7,
+selects the mid pointer in cycle 8, encodes the mid bitmap and selects the leaf
+pointer in cycle 10, and encodes the leaf bitmap and selects one of the sixteen
+records in cycle 12. Record and price are registered at the end of cycle 13, and
+the output formatter delays them by 3 minus the wait, so every record leaves 20
+cycles after its packet.
+
+4.2 Hazards
+-----------
+
+A walker read can come before the write of the update one frame ahead, never
+before an older one's, because every older write has landed by then. The hazard
+unit compares each walker stage only with that update and applies that update's
+own change on top of the memory data. It never substitutes a whole bitmap taken
+earlier, so a change that an older update has already written is never undone.
+
+.. table:: Forwarded changes of the update one frame ahead
+
+   ======  ====================================  =========  ================
+   Memory  Change applied                        Known in   Applied in
+   ======  ====================================  =========  ================
+   RB      bit r, set while it holds a mid node  1 to 5     1
+           under r
+   RB      final bit r                           6          2, and in the new
+                                                            root bitmap
+   MB      final bit m                           5          3
+   MP      pointer field m[3:0] of a new leaf,   3          3
+           same bank only
+   LB      final leaf bitmap                     5          5
+   REC     new record, same slot only            5          5
+   ======  ====================================  =========  ================
+
+The keys are the book for RB, the mid node for MB, the mid node and bank for MP,
+the leaf node for LB, and the leaf node and slot for REC.
+
+A node that the update ahead has just allocated still holds stale data in memory
+when the next update reads it. The update ahead therefore forwards a new-node
+flag with its mid and leaf changes, and the next update then starts from a zero
+word. For the same reason the book-valid bit is set with the RB write in cycle 7,
+so that the update after a book's first insert also starts from zero.
+
+4.3 Hand-over of an emptied mid node
+------------------------------------
+
+Each update sets root bit r in its new root bitmap exactly when its mid node is
+not empty after its own change, and mid bit m exactly when its leaf is not empty.
+The update ahead decides its mid node's emptiness in its cycle 6, after the next
+update may have committed to that node in its cycle 1 (a root hit on the pending
+bit). The update ahead then still clears bit r in its own new root bitmap and its
+own descent, but it does not return the node to the pool. The next update owns
+the node. It sets bit r again if its change leaves the node not empty, and
+otherwise frees the node itself, also when it is rejected. Leaves need no such
+rule, because the next update chooses its leaf in its cycle 3, after the final
+mid bit is known.
+
+4.4 Pools and counters
+----------------------
+
+Both pools change only on fixed phases. Mid nodes, and the leaf of a root miss,
+are allocated in cycle 1, and the leaf of a mid miss in cycle 3. Every free is
+registered and applied in cycle 6. The allocator accepts a free and an
+allocation of one pool in the same cycle. An insert checks every node it needs
+before it allocates any, so a reject needs no rollback. A node freed in frame k
+returns in cycle 2 of frame k + 1, so a cycle-3 allocation of frame k + 1 can
+take it and a cycle-1 allocation only from frame k + 2 on. The interface document
+states this rule by frame number, because it decides the outcome of an insert
+when a pool is exhausted.
+
+Accepted and rejected updates are counted, and sequence numbers assigned, at
+fixed cycles of their frame. A status read samples every counter in cycle 4 of
+its frame, after the previous update's frees and allocations and before the next
+update's, so it sees exactly the earlier packets.
+
+5 Clocks, reset and modes
+=========================
+
+The core clock ``clk`` has a period of 1241.2 ps (805.66 MHz, the 25.78125 Gb/s
+lane rate over 32). The test clock ``scan_clk`` (10 ns) serves scan shift only and
+is asynchronous to ``clk``. A clock mux at the root of the tree selects
+``scan_clk`` when ``scan_mode`` is high.
+
+.. table:: Modes
+
+   ======  ========  ==========================================
+   Mode    Clock     Case analysis
+   ======  ========  ==========================================
+   func    clk       scan_mode 0, scan_en 0
+   shift   scan_clk  scan_mode 1, scan_en 1
+   ======  ========  ==========================================
+
+Each mode's constraints create only its own clock, so no path crosses between
+clocks. Clock gates (ICG cells with the test enable tied to ``scan_en``) cover
+the anchor table by instrument, the wide walker words and the output register.
+Every flip-flop is a scan flop without asynchronous reset. Reset is synchronous
+and clears the control state, the valid bits, the book-valid and anchor-valid
+registers, the pools and the counters. Its minimum length of 4 cycles and the
+first cycle in which a packet is accepted are given in the interface document.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wider than tall, at 52% starting utilization
+(standard cells, taps and macros over the core). The 24 macros take 21,061 um2.
+With about 7,000 um2 of standard cells the core is about 54,000 um2, near
+285 x 190 um. The outline is fixed at RTL freeze from the measured cell area.
+
+6.2 Macro columns
+-----------------
+
+The macros have their pins on one edge (M4), so they stand in columns, and each
+column faces its pins to a logic channel. Data flows from west to east through
+the root, mid and leaf levels.
+
+.. table:: Regions from west to east
+
+   ===========================  ============================================  ==========
+   Region                       Contents                                      Width (um)
+   ===========================  ============================================  ==========
+   west band                    ingress, anchors, configuration               about 22
+   root column, pins east       RP, RB, MB stacked                            33.3
+   channel A                    root and mid logic, mid pool, root encoder    about 30
+   mid column 1, pins west      MP0, MP1                                      16.7
+   mid column 2, pins east      MP2, MP3                                      16.7
+   channel B                    mid pointer select, leaf pool, leaf stage     about 30
+   leaf column 1, pins west     REC0 to REC3                                  16.7
+   leaf column 2, pins east     REC4 to REC7                                  16.7
+   channel C                    LB at the north end, leaf encoder, record     about 30
+                                select
+   leaf column 3, pins west     REC8 to REC11                                 16.7
+   leaf column 4, pins east     REC12 to REC15                                16.7
+   east band                    final record select, output formatter         about 22
+   ===========================  ============================================  ==========
+
+A column of four 42 um or two 84 um macros is 168 um tall. The sixteen-way record
+select is split by column and finished in the east band. The clock enters at the
+middle of the south edge, in channel B.
+
+6.3 Pins
+--------
+
+The update inputs are on the west edge and the record outputs on the east edge.
+``clk`` is at the middle of the south edge, with ``rst_n`` and the test pins
+beside it on the south edge.
+
+6.4 Routing and power grid
+--------------------------
+
+Signals route on M2 to M7. The grid uses the M1 and M2 rails, M5 straps (also
+over the macros, to reach their M4 supply pins), and M6 and M7 straps, and is fed
+at M7 points on a 40 um pitch in each direction for each of VDD and VSS. At the
+typical corner the limit of 3% is 21 mV a rail. The hottest 40 um tile (LB and
+the record columns) draws about 10 mA a feed point, so a point-fed mesh needs
+roughly 15% of M6 and of M7 for each net. The straps are sized by a drop estimate
+at placement, with the SRAM powers of the requirements, before the clock trunk
+and the buses over the macros are routed. Over the macro columns M6 is the only
+free horizontal layer, and after the straps it keeps about 1,900 tracks for the
+400 to 500 signals that cross each pair of columns.
+
+7 Budgets
+=========
+
+The macros have only a typical timing view, derated by 10% (clock to output
+240 ps, setup 55 ps). At SS a flip-flop's clock to output is about 80 ps (RVT) or
+55 ps (LVT) and a NAND2 about 20 ps. The figures below are estimates for the
+first placement.
+
+.. table:: Critical paths
+
+   ==============================================  ======  =============
+   Path                                            Cycle   Estimate (ps)
+   ==============================================  ======  =============
+   anchor select (64 to 1) and 32-bit subtract     a + 1   600
+   MB read, 64-bit encode, 64-to-1 pointer select  10      950
+   LB read, 16-bit encode, 16-to-1 of 64 bits      12      1000
+   root encode to RP address                       7       600
+   ==============================================  ======  =============
+
+From the period of 1241.2 ps, setup uncertainty (37 ps), 5% OCV and clock skew
+leave about 1,080 ps for logic. Clock insertion delay is at most 350 ps and skew
+at most 80 ps, including the clock mux and the ICG. The farthest sinks are about
+320 um from the clock pin. A tree of BUFx12-class LVT buffers with its trunk on
+M6 and M7 is estimated at 300 ps (port driver 25, mux 30, trunk 145, branch 45,
+ICG 50), and the same tree in RVT at 390 ps, so the tree is built in LVT or SLVT.
+SLVT cells are at most 25% of the cells.
+
+The cell count is estimated as about 47,000, of which about 6,000 are flip-flops
+(anchors 2,048, walker words and keys about 2,600, allocator 512, output 256).
+NUM_INSTRUMENTS (48 to 64, planned 64) moves the anchors and the decoder. The
+SRAMs take about 83 mW at full rate, and the logic is estimated at 40 to 60 mW.
+
+8 Verification
+==============
+
+The interface document and the reference model come before the RTL. Two Murphi
+models check the update messages against level and book states, and the walker,
+hazard unit, allocator and descender cycle by cycle. The top-level testbench is
+written from the interface document and checks every record against the
+reference model. Its runs cover a sustained random workload at one packet every
+four cycles, back-to-back updates to one book, delete cascades, pool exhaustion,
+configuration, every arrival phase of a frame and reset in mid-traffic. Each
+finding of the design review has a directed sequence in the testbench and a
+property or run of the pipeline model.
