@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# place.tcl
+# Timing-driven global placement and repair at SS
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_kit_libraries
+load_stage 5_scan
+
+read_constraints $::env(FUNC_SDC)
+check_constrained $report_dir/place_constraints.txt
+
+source $::env(SET_RC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+
+# Legalizing the repaired clusters moves some cells by up to 20 um, so the
+# paths they lie on are repaired once more on the legal places
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ==============================================================================
+# Checks and results
+# ==============================================================================
+
+estimate_parasitics -placement
+check_macros
+check_supplies
+check_constrained $report_dir/place_constraints.txt
+check_vt_share $report_dir/place_cells.txt
+report_timing_summary place
+
+save_stage 6_place
+write_verilog $flow_dir/6_place.v

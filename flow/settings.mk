@@ -1,0 +1,136 @@
+# ------------------------------------------------------------------------------
+# settings.mk
+# Flow settings of price_index by stage
+# ------------------------------------------------------------------------------
+# Every value here is exported, so the Tcl stages read $::env(NAME) and the
+# Python scripts os.environ. Lengths are in um, times in ps.
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+export DESIGN        = price_index
+export RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+export FUNC_SDC      = constraints/func.sdc
+export FLOW_DIR      = build/flow
+export KIT_DIR       = build/kit
+export THREADS       = 8
+
+# ==============================================================================
+# Kit
+# ==============================================================================
+
+PLATFORM_DIR        = $(FLOW_HOME)/platforms/asap7
+LIB_DIR             = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF      = $(KIT_DIR)/asap7_tech_m7.lef
+export SET_RC        = $(KIT_DIR)/setRC.tcl
+export MAKE_TRACKS   = $(KIT_DIR)/make_tracks.tcl
+export SITE          = asap7sc7p5t
+
+export MACROS        = fakeram7_128x64 fakeram7_256x256 fakeram_256x64 fakeram_256x128 fakeram7_256x32
+export MACRO_LEFS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS    = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Logic in LVT and RVT; SLVT only for the clock tree
+VT_TAGS              = L R
+export CELL_LEFS     = $(foreach vt,$(VT_TAGS) SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ss_libs              = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                       $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                       $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+                       $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                       $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+export SS_LIBS       = $(call ss_libs,RVT) $(call ss_libs,LVT) $(call ss_libs,SLVT)
+# Typical corner, for the drop estimate
+export TT_LIBS       = $(subst _SS_,_TT_,$(SS_LIBS))
+export MAX_SLVT_SHARE = 0.25
+
+# Cells kept out of logic and repair (the platform's smallest drives, flops
+# without a scan twin, latches) and the scan flop of each plain flop.
+export DONT_USE      = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *_ASAP7_75t_SL
+export SCAN_TWINS    = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Standard cells, taps and macros over the core
+export FP_UTILIZATION   = 0.52
+# Die width over die height
+export FP_ASPECT        = 1.5
+# Die edge to core, room for the pins
+export FP_CORE_MARGIN   = 2.16
+# Rows kept clear of each macro
+export FP_MACRO_HALO    = 1.08
+
+# Columns from west to east: name, macros from north to south, pin side.
+# Channels take the rest of the core width in these proportions; channel C
+# also holds the leaf bitmap macro.
+export FP_COLUMNS       = root:u_rp_mem,u_rb_mem,u_mb_mem:east \
+                          mid1:g_mp[0].u_mp_mem,g_mp[1].u_mp_mem:west \
+                          mid2:g_mp[2].u_mp_mem,g_mp[3].u_mp_mem:east \
+                          leaf1:g_rec[0].u_rec_mem,g_rec[1].u_rec_mem,g_rec[2].u_rec_mem,g_rec[3].u_rec_mem:west \
+                          leaf2:g_rec[4].u_rec_mem,g_rec[5].u_rec_mem,g_rec[6].u_rec_mem,g_rec[7].u_rec_mem:east \
+                          leaf3:g_rec[8].u_rec_mem,g_rec[9].u_rec_mem,g_rec[10].u_rec_mem,g_rec[11].u_rec_mem:west \
+                          leaf4:g_rec[12].u_rec_mem,g_rec[13].u_rec_mem,g_rec[14].u_rec_mem,g_rec[15].u_rec_mem:east
+export FP_CHANNELS      = west:22 root:mid1:30 mid2:leaf1:30 leaf2:leaf3:42 east:22
+export FP_CHANNEL_MACRO = leaf2:leaf3:u_lb_mem:west
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+
+export PIN_LAYER_SIDE   = M4
+export PIN_LAYER_SOUTH  = M5
+# Ports by edge, in order from the south-west corner
+export PIN_WEST         = upd_valid upd_data[*]
+export PIN_EAST         = tob_valid tob_data[*]
+export PIN_SOUTH        = scan_in[*] scan_clk scan_mode scan_en rst_n clk scan_out[*]
+# Pitch of the south group, centred on clk
+export PIN_SOUTH_PITCH  = 2.16
+# Share of the west and east edges that the pins spread over
+export PIN_SIDE_SPAN    = 0.90
+
+# ==============================================================================
+# Taps
+# ==============================================================================
+
+export TAP_CELL         = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE     = 25
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+# M1 and M2 rails follow the rows. M5 straps also cross the macros' M4 supply
+# pins; M6 and M7 form the mesh that the M7 feed points drive. M6 and M7 take
+# no strap wider than 0.544 um (the technology's width table), so the mesh is
+# sized by its pitch: 0.544 um in 5.4 um is 10% of each layer for each net.
+export PG_M5_WIDTH      = 0.12
+export PG_M5_PITCH      = 5.4
+export PG_M6_WIDTH      = 0.544
+export PG_M6_PITCH      = 5.4
+export PG_M7_WIDTH      = 0.544
+export PG_M7_PITCH      = 5.4
+export PG_FEED_PITCH    = 40.0
+export POWER_SOURCES    = signoff/power_sources.toml
+export PG_SUPPLY_VOLTS  = 0.70
+export PG_DROP_LIMIT    = 0.03
+# SRAM power at full rate, W, from the specification
+export PG_MACRO_POWER   = fakeram7_128x64:0.003 fakeram7_256x32:0.003 fakeram_256x64:0.003 \
+                          fakeram_256x128:0.005 fakeram7_256x256:0.006
+
+# ==============================================================================
+# Routing layers
+# ==============================================================================
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_LAYER   = M4
+export LAYER_ADJUSTMENT  = 0.25
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PLACE_DENSITY    = 0.62
+export PLACE_SEED       = 1
