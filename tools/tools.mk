@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------------------
+# tools.mk
+# Commands of synthesis, place and route and equivalence
+# ------------------------------------------------------------------------------
+# The flow names only the variables below; which program stands behind each
+# is decided here.
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# $(call SYNTHESIZE,NETLIST,WORK_DIR,SDC,TOP,RTL_FILES)
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) DONT_USE="$(DONT_USE)" \
+             SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" \
+             SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+             gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# ==============================================================================
+# Place and route
+# ==============================================================================
+
+# $(call ROUTER,SCRIPT,LOG)
+ROUTER = laypnr -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1)
+
+# Pictures and Python scripts run in OpenROAD, which the router's databases
+# reach only as DEF.
+# $(call LAYOUT_PYTHON,SCRIPT,LOG)
+LAYOUT_PYTHON = openroad -threads $(THREADS) -no_splash -no_init -exit -log $(2) -python $(1)
+# $(call LAYOUT_TCL,SCRIPT,LOG)
+LAYOUT_TCL    = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) openroad -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1)
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+EQUIV_DIR = $(FLOW_DIR)/equiv
+
+.PHONY: equiv
+equiv: place
+	@echo "equivalence"
+	@bash tools/equiv.sh $(EQUIV_DIR) $(FLOW_DIR)/6_place.v $(FLOW_DIR)/1_synth/stages $(DESIGN) \
+	  "$(SS_LIBS) $(MACRO_LIBS)" $(RTL_FILES)
