@@ -1,0 +1,398 @@
+// -----------------------------------------------------------------------------
+// price_index_tb.sv
+// Self-checking top-level testbench of the price-level index
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module price_index_tb;
+
+  // ===========================================================================
+  // Limits and file format
+  // ===========================================================================
+
+  localparam int          STIM_DEPTH        = 16384;
+  localparam int          EXPECT_DEPTH      = 16384;
+  localparam int          LATENCY           = 20;
+  localparam int          QUEUE_DEPTH       = 16;
+  localparam int          MAX_CYCLES        = 200000;
+  localparam int          MAX_REPORTS       = 20;
+
+  localparam logic [3:0]  STIM_END          = 4'd0;
+  localparam logic [3:0]  STIM_PACKET       = 4'd1;
+  localparam logic [3:0]  STIM_RESET        = 4'd2;
+  localparam logic [3:0]  STIM_WINDOW_START = 4'd3;
+  localparam logic [3:0]  STIM_WINDOW_END   = 4'd4;
+  localparam logic [3:0]  STIM_IDLE_FILL    = 4'd5;
+  localparam logic [3:0]  STIM_HEADER       = 4'd6;
+  localparam logic [3:0]  STIM_SCAN_CLOCK   = 4'd7;
+
+  localparam logic [95:0]  STIM_MAGIC       = 96'h505249434500000000000001;
+  localparam logic [31:0]  EXPECT_HEADER    = 32'hFFFFFFFE;
+  localparam logic [31:0]  EXPECT_END       = 32'hFFFFFFFF;
+  localparam logic [127:0] EXPECT_MAGIC     = 128'h50524943455F494E4445580000000001;
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         upd_valid;
+  logic [95:0]  upd_data;
+  logic         tob_valid;
+  logic [127:0] tob_data;
+  logic         scan_clk;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  price_index dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .upd_valid (upd_valid),
+    .upd_data  (upd_data),
+    .tob_valid (tob_valid),
+    .tob_data  (tob_data),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  logic [127:0] stimulus [STIM_DEPTH];
+  logic [159:0] expected [EXPECT_DEPTH];
+
+  string        test_name;
+  string        stim_file;
+  string        expect_file;
+  real          period_ns;
+  real          half_period_ns;
+
+  int           stim_index;
+  int           expect_index;
+  int           end_cycle;
+  int           reset_left;
+  int           errors;
+  int           reports;
+  logic         idle_random;
+  logic         scan_clock_on;
+  logic [63:0]  fill_state;
+
+  int           packet_queue [QUEUE_DEPTH];
+  int           queue_head;
+  int           queue_count;
+  int           records;
+  int           packets;
+  int           latency_min;
+  int           latency_max;
+
+  int           window_start;
+  int           window_end;
+  int           window_records;
+  logic         window_open;
+
+  // ===========================================================================
+  // Functions and tasks
+  // ===========================================================================
+
+  function automatic logic [3:0] stim_kind(input logic [127:0] entry);
+    return entry[127:124];
+  endfunction
+
+  function automatic int stim_cycle(input logic [127:0] entry);
+    return int'(entry[123:96]);
+  endfunction
+
+  function automatic logic [63:0] next_fill(input logic [63:0] state);
+    logic [63:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 7);
+    value = value ^ (value << 17);
+    return value;
+  endfunction
+
+  task automatic show_record(input string label, input logic valid, input logic [127:0] data);
+    $display("  %s valid %b kind %0d side %0d instrument %0d flag %0d status %0d reserved %0d",
+             label, valid, data[127:126], data[125], data[124:119], data[118], data[117:115],
+             data[114:112]);
+    $display("           price %h quantity %h orders %h level sequence %h sequence %h",
+             data[111:80], data[79:48], data[47:32], data[31:16], data[15:0]);
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    if (reports < MAX_REPORTS)
+      $display("ERROR: %s", message);
+    reports++;
+  endtask
+
+  // ===========================================================================
+  // Output check of one cycle
+  // ===========================================================================
+
+  task automatic check_outputs(input int cycle);
+    logic         want_valid;
+    logic [127:0] want_data;
+    logic [159:0] entry;
+    int           latency;
+
+    entry = expected[expect_index];
+    want_valid = 1'b0;
+    want_data = '0;
+    if (entry[159:128] != EXPECT_END && int'(entry[159:128]) < cycle) begin
+      fail($sformatf("expected records out of order at entry %0d", expect_index));
+      expect_index++;
+    end else if (entry[159:128] != EXPECT_END && int'(entry[159:128]) == cycle) begin
+      want_valid = 1'b1;
+      want_data = entry[127:0];
+      expect_index++;
+    end
+
+    if (tob_valid !== want_valid || tob_data !== want_data) begin
+      fail($sformatf("cycle %0d: record mismatch", cycle));
+      if (reports <= MAX_REPORTS) begin
+        show_record("expected", want_valid, want_data);
+        show_record("seen    ", tob_valid, tob_data);
+      end
+    end
+
+    // Latency from the packet queue, independent of the expected records
+    if (tob_valid === 1'b1) begin
+      records++;
+      if (queue_count == 0) begin
+        fail($sformatf("cycle %0d: record without a packet", cycle));
+      end else begin
+        latency = cycle - packet_queue[queue_head];
+        queue_head = (queue_head + 1) % QUEUE_DEPTH;
+        queue_count--;
+        if (records == 1 || latency < latency_min)
+          latency_min = latency;
+        if (records == 1 || latency > latency_max)
+          latency_max = latency;
+        if (latency != LATENCY)
+          fail($sformatf("cycle %0d: latency %0d", cycle, latency));
+      end
+      if (window_open)
+        window_records++;
+    end
+  endtask
+
+  // ===========================================================================
+  // Input drive of one cycle
+  // ===========================================================================
+
+  task automatic drive_inputs(input int cycle);
+    logic [127:0] entry;
+    logic         packet_now;
+
+    packet_now = 1'b0;
+    upd_data = '0;
+    if (reset_left > 0)
+      reset_left--;
+
+    while (stim_index < STIM_DEPTH && stim_kind(stimulus[stim_index]) != STIM_END
+           && stim_cycle(stimulus[stim_index]) <= cycle) begin
+      entry = stimulus[stim_index];
+      if (stim_cycle(entry) < cycle)
+        fail($sformatf("stimulus entry %0d out of order", stim_index));
+      case (stim_kind(entry))
+        STIM_PACKET: begin
+          if (packet_now)
+            fail($sformatf("two packets in cycle %0d", cycle));
+          packet_now = 1'b1;
+          upd_data = entry[95:0];
+        end
+        STIM_RESET: begin
+          reset_left = int'(entry[31:0]);
+          queue_count = 0;
+        end
+        STIM_WINDOW_START: begin
+          window_open = 1'b1;
+          window_start = cycle;
+          window_records = 0;
+        end
+        STIM_WINDOW_END: begin
+          window_open = 1'b0;
+          window_end = cycle;
+        end
+        STIM_IDLE_FILL:
+          idle_random = entry[0];
+        STIM_SCAN_CLOCK:
+          scan_clock_on = entry[0];
+        default:
+          fail($sformatf("unknown stimulus entry %0d", stim_index));
+      endcase
+      stim_index++;
+    end
+
+    rst_n = (reset_left == 0);
+    upd_valid = packet_now;
+    if (!packet_now && idle_random) begin
+      fill_state = next_fill(fill_state);
+      upd_data = {fill_state[31:0], fill_state};
+    end
+
+    if (packet_now && rst_n) begin
+      packets++;
+      if (queue_count == QUEUE_DEPTH)
+        fail("packet queue overflow");
+      else begin
+        packet_queue[(queue_head + queue_count) % QUEUE_DEPTH] = cycle;
+        queue_count++;
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Files
+  // ===========================================================================
+
+  task automatic load_cases();
+    stimulus[0] = '0;
+    expected[0] = '0;
+    stim_file = {"tests/cases/", test_name, ".stim.hex"};
+    expect_file = {"tests/cases/", test_name, ".expect.hex"};
+    $readmemh(stim_file, stimulus);
+    $readmemh(expect_file, expected);
+
+    if (stimulus[0][127:124] != STIM_HEADER || stimulus[0][95:0] != STIM_MAGIC)
+      fail($sformatf("no stimulus read from %s", stim_file));
+    if (expected[0][159:128] != EXPECT_HEADER || expected[0][127:0] != EXPECT_MAGIC)
+      fail($sformatf("no expected records read from %s", expect_file));
+
+    end_cycle = -1;
+    for (int index = 1; index < STIM_DEPTH; index++) begin
+      if (stimulus[index][127:124] == STIM_END) begin
+        end_cycle = stim_cycle(stimulus[index]);
+        break;
+      end
+    end
+    if (end_cycle < 0 || end_cycle > MAX_CYCLES)
+      fail($sformatf("no end of stimulus in %s", stim_file));
+  endtask
+
+  // ===========================================================================
+  // Clocks and run
+  // ===========================================================================
+
+  // Some runs toggle the scan clock in functional mode, where it must not be seen
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+    end
+  end
+
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    upd_valid = 1'b0;
+    upd_data = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    stim_index = 1;
+    expect_index = 1;
+    reset_left = 0;
+    errors = 0;
+    reports = 0;
+    idle_random = 1'b1;
+    scan_clock_on = 1'b0;
+    fill_state = 64'h9E3779B97F4A7C15;
+    queue_head = 0;
+    queue_count = 0;
+    records = 0;
+    packets = 0;
+    latency_min = 0;
+    latency_max = 0;
+    window_start = 0;
+    window_end = 0;
+    window_records = 0;
+    window_open = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test= plusarg");
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.2412;
+    half_period_ns = period_ns / 2.0;
+    $display("run %s, clock period %0.4f ns", test_name, period_ns);
+
+    load_cases();
+    if (errors == 0 && stim_kind(stimulus[1]) != STIM_RESET)
+      fail("stimulus does not open with a reset");
+
+    // Watchdog on simulated time
+    fork
+      begin
+        #(2.0 * half_period_ns * real'(MAX_CYCLES + 1000));
+        $display("ERROR: watchdog after %0d cycles", MAX_CYCLES);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    if (errors == 0) begin
+      for (int cycle = 0; cycle <= end_cycle; cycle++) begin
+        // Nothing is judged before the first reset has acted
+        if (cycle > 0)
+          check_outputs(cycle);
+        drive_inputs(cycle);
+        #(half_period_ns) clk = 1'b1;
+        #(half_period_ns) clk = 1'b0;
+      end
+    end
+
+    // Closing checks
+    if (expected[expect_index][159:128] != EXPECT_END)
+      fail($sformatf("%0d expected records never came", count_left()));
+    if (queue_count != 0)
+      fail($sformatf("%0d packets without a record", queue_count));
+    if (records == 0)
+      fail("no record seen");
+    if (latency_min != latency_max)
+      fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+
+    $display("%0d packets, %0d records, %0d errors", packets, records, errors);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (window_end > window_start) begin
+      if (window_records == 0)
+        fail("no record in the sustained window");
+      else begin
+        $display("FIGURE cycles_per_update %0.3f",
+                 real'(window_end - window_start) / real'(window_records));
+        $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
+        $display("FIGURE window_end_ns %0.1f", real'(window_end) * period_ns);
+      end
+    end
+    $display("FIGURE cycles %0d", end_cycle);
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic int count_left();
+    int count;
+    count = 0;
+    for (int index = expect_index; index < EXPECT_DEPTH; index++) begin
+      if (expected[index][159:128] == EXPECT_END)
+        break;
+      count++;
+    end
+    return count;
+  endfunction
+
+endmodule
