@@ -1,0 +1,9 @@
+# ------------------------------------------------------------------------------
+# poppy.mk
+# Simulator commands of the project's own checks
+# ------------------------------------------------------------------------------
+
+# Four-state run of a file list from an unknown start, without timing checks
+# $(call FOUR_STATE_SIM,FILE_LIST,TOP,WORK_DIR,LOG)
+FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) \
+                 --cache $(3)/cache -nospecify > $(4) 2>&1
