@@ -1,25 +1,70 @@
 {
   "top": "price_index",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 1.2412, "target_ns": 1.2412},
-    {"port": "scan_clk", "period_ns": null,   "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "price_index_tb",
-    "files": ["tb/price_index_tb.sv"],
+    "files": [
+      "tb/price_index_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=pools",
+      "+test=phases",
+      "+test=config",
+      "+test=outcomes",
+      "+test=reset",
+      "+test=counters",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/price_index_model.py",
-  "macros": ["fakeram7_128x64", "fakeram7_256x256", "fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_update", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_update",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -225,7 +225,7 @@ class PriceIndexModel:
     # Packets
     # -------------------------------------------------------------------------
 
-    def packet(self, cycle, value):
+    def packet(self, cycle, value, check=True):
         if self.last_cycle is not None:
             assert cycle >= self.last_cycle + FRAME_CYCLES, "packets closer than four cycles"
         assert cycle >= 0
@@ -237,7 +237,8 @@ class PriceIndexModel:
             result = self.configuration(fields)
         else:
             result = self.update(fields, current_frame)
-        self.check_pools()
+        if check:
+            self.check_pools()
         return result
 
     def configuration(self, fields):

@@ -15,8 +15,9 @@ module price_index_tb;
   localparam int          EXPECT_DEPTH      = 16384;
   localparam int          LATENCY           = 20;
   localparam int          QUEUE_DEPTH       = 16;
-  localparam int          MAX_CYCLES        = 200000;
+  localparam int          MAX_CYCLES        = 1000000;
   localparam int          MAX_REPORTS       = 20;
+  localparam int          MAX_ERRORS        = 200;
 
   localparam logic [3:0]  STIM_END          = 4'd0;
   localparam logic [3:0]  STIM_PACKET       = 4'd1;
@@ -26,10 +27,12 @@ module price_index_tb;
   localparam logic [3:0]  STIM_IDLE_FILL    = 4'd5;
   localparam logic [3:0]  STIM_HEADER       = 4'd6;
   localparam logic [3:0]  STIM_SCAN_CLOCK   = 4'd7;
+  localparam logic [3:0]  STIM_REPEAT       = 4'd8;
 
   localparam logic [95:0]  STIM_MAGIC       = 96'h505249434500000000000001;
   localparam logic [31:0]  EXPECT_HEADER    = 32'hFFFFFFFE;
   localparam logic [31:0]  EXPECT_END       = 32'hFFFFFFFF;
+  localparam logic [31:0]  EXPECT_REPEAT    = 32'hFFFFFFFD;
   localparam logic [127:0] EXPECT_MAGIC     = 128'h50524943455F494E4445580000000001;
 
   // ===========================================================================
@@ -98,6 +101,22 @@ module price_index_tb;
   int           window_records;
   logic         window_open;
 
+  // Packet repeated at a fixed spacing
+  int           burst_count;
+  int           burst_spacing;
+  int           burst_left;
+  int           burst_next;
+  logic [95:0]  burst_data;
+
+  // Expected record in wait, with its repeats
+  logic         want_pending;
+  int           want_cycle;
+  logic [127:0] want_record;
+  int           want_left;
+  int           want_spacing;
+  logic [15:0]  want_sequence_step;
+  logic [15:0]  want_level_step;
+
   // ===========================================================================
   // Functions and tasks
   // ===========================================================================
@@ -135,25 +154,72 @@ module price_index_tb;
   endtask
 
   // ===========================================================================
+  // Expected records
+  // ===========================================================================
+
+  // A repeat entry stands before a record that comes back every few cycles,
+  // with its sequence and level sequence fields stepped each time.
+  task automatic next_expectation(input int cycle);
+    logic [159:0] entry;
+
+    want_pending = 1'b0;
+    entry = expected[expect_index];
+    if (entry[159:128] == EXPECT_END)
+      return;
+    want_left = 1;
+    want_spacing = 0;
+    want_sequence_step = '0;
+    want_level_step = '0;
+    if (entry[159:128] == EXPECT_REPEAT) begin
+      want_left = int'(entry[127:96]);
+      want_spacing = int'(entry[95:64]);
+      want_level_step = entry[31:16];
+      want_sequence_step = entry[15:0];
+      expect_index++;
+      entry = expected[expect_index];
+      if (want_left < 1 || want_spacing < 4 || entry[159:128] == EXPECT_END
+          || entry[159:128] == EXPECT_REPEAT) begin
+        fail($sformatf("bad repeat at expected entry %0d", expect_index - 1));
+        return;
+      end
+    end
+    want_cycle = int'(entry[159:128]);
+    want_record = entry[127:0];
+    want_pending = 1'b1;
+    expect_index++;
+    if (want_cycle < cycle)
+      fail($sformatf("expected records out of order at entry %0d", expect_index - 1));
+  endtask
+
+  task automatic step_expectation(input int cycle);
+    want_left--;
+    if (want_left > 0) begin
+      want_cycle += want_spacing;
+      want_record[15:0] += want_sequence_step;
+      want_record[31:16] += want_level_step;
+    end else
+      next_expectation(cycle);
+  endtask
+
+  // ===========================================================================
   // Output check of one cycle
   // ===========================================================================
 
   task automatic check_outputs(input int cycle);
     logic         want_valid;
     logic [127:0] want_data;
-    logic [159:0] entry;
     int           latency;
 
-    entry = expected[expect_index];
     want_valid = 1'b0;
     want_data = '0;
-    if (entry[159:128] != EXPECT_END && int'(entry[159:128]) < cycle) begin
-      fail($sformatf("expected records out of order at entry %0d", expect_index));
-      expect_index++;
-    end else if (entry[159:128] != EXPECT_END && int'(entry[159:128]) == cycle) begin
+    while (want_pending && want_cycle < cycle) begin
+      fail($sformatf("cycle %0d: expected record of cycle %0d skipped", cycle, want_cycle));
+      step_expectation(cycle);
+    end
+    if (want_pending && want_cycle == cycle) begin
       want_valid = 1'b1;
-      want_data = entry[127:0];
-      expect_index++;
+      want_data = want_record;
+      step_expectation(cycle + 1);
     end
 
     if (tob_valid !== want_valid || tob_data !== want_data) begin
@@ -198,6 +264,13 @@ module price_index_tb;
     if (reset_left > 0)
       reset_left--;
 
+    if (burst_left > 0 && cycle == burst_next) begin
+      packet_now = 1'b1;
+      upd_data = burst_data;
+      burst_left--;
+      burst_next += burst_spacing;
+    end
+
     while (stim_index < STIM_DEPTH && stim_kind(stimulus[stim_index]) != STIM_END
            && stim_cycle(stimulus[stim_index]) <= cycle) begin
       entry = stimulus[stim_index];
@@ -205,10 +278,22 @@ module price_index_tb;
         fail($sformatf("stimulus entry %0d out of order", stim_index));
       case (stim_kind(entry))
         STIM_PACKET: begin
-          if (packet_now)
+          if (packet_now || burst_left > 0)
             fail($sformatf("two packets in cycle %0d", cycle));
           packet_now = 1'b1;
           upd_data = entry[95:0];
+          if (burst_count > 1) begin
+            burst_data = entry[95:0];
+            burst_left = burst_count - 1;
+            burst_next = cycle + burst_spacing;
+          end
+          burst_count = 0;
+        end
+        STIM_REPEAT: begin
+          burst_count = int'(entry[31:0]);
+          burst_spacing = int'(entry[63:32]);
+          if (burst_count < 1 || burst_spacing < 4)
+            fail($sformatf("bad repeat at stimulus entry %0d", stim_index));
         end
         STIM_RESET: begin
           reset_left = int'(entry[31:0]);
@@ -318,6 +403,12 @@ module price_index_tb;
     window_end = 0;
     window_records = 0;
     window_open = 1'b0;
+    burst_count = 0;
+    burst_spacing = 4;
+    burst_left = 0;
+    burst_next = 0;
+    burst_data = '0;
+    want_pending = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
@@ -331,6 +422,7 @@ module price_index_tb;
     load_cases();
     if (errors == 0 && stim_kind(stimulus[1]) != STIM_RESET)
       fail("stimulus does not open with a reset");
+    next_expectation(0);
 
     // Watchdog on simulated time
     fork
@@ -350,11 +442,17 @@ module price_index_tb;
         drive_inputs(cycle);
         #(half_period_ns) clk = 1'b1;
         #(half_period_ns) clk = 1'b0;
+
+        // A broken design fails fast, so that long runs stay cheap
+        if (errors >= MAX_ERRORS) begin
+          $display("ERROR: stopped in cycle %0d after %0d errors", cycle, errors);
+          break;
+        end
       end
     end
 
     // Closing checks
-    if (expected[expect_index][159:128] != EXPECT_END)
+    if (want_pending)
       fail($sformatf("%0d expected records never came", count_left()));
     if (queue_count != 0)
       fail($sformatf("%0d packets without a record", queue_count));
@@ -386,11 +484,15 @@ module price_index_tb;
 
   function automatic int count_left();
     int count;
-    count = 0;
+    count = want_left;
     for (int index = expect_index; index < EXPECT_DEPTH; index++) begin
       if (expected[index][159:128] == EXPECT_END)
         break;
-      count++;
+      if (expected[index][159:128] == EXPECT_REPEAT) begin
+        count += int'(expected[index][127:96]);
+        index++;
+      end else
+        count++;
     end
     return count;
   endfunction

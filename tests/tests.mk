@@ -5,7 +5,7 @@
 
 CASES_DIR       := tests/cases
 CASES_FRESH_DIR := $(BENCH_DIR)/cases
-BENCH_RUNS      := workload hazards pools phases config outcomes reset random_start
+BENCH_RUNS      := workload hazards pools phases config outcomes reset random_start counters
 
 # ==============================================================================
 # Cases
