@@ -22,49 +22,49 @@ Testbench runs are named by their plusargs, and model runs by their make target.
    =====  ==========  =========================================  ===========================================  ==========================================
    Id     Severity    Failing case                               Fix                                          Covered by
    =====  ==========  =========================================  ===========================================  ==========================================
-   DR-1   serious     Levels at 0x0005 and 0x0405 of an ask      The update ahead always clears bit r in its  testbench DR1_COVER; pipeline model
+   DR-1   serious     Levels at 0x0005 and 0x0405 of an ask      The update ahead always clears bit r in its  run test=hazards; pipeline model
                       book. U1 deletes 0x0005 and empties mid    own root bitmap and descent; only the
                       node M; U2, one frame later, adds 0x0009   return of M to its pool passes to the next
                       and commits to M in its cycle 1. U1's      update, which sets r again or frees M.
                       descent followed r = 0 into an empty M
                       and reported no level instead of 0x0405.
-   DR-2   serious     U0 empties mid node M0 under r = 0, U1     Only the changes of the update ahead are     testbench DR2_COVER; pipeline model
+   DR-2   serious     U0 empties mid node M0 under r = 0, U1     Only the changes of the update ahead are     run test=hazards; pipeline model
                       changes r = 4, U2 adds under r = 0. U2     applied on top of memory data; its final
                       took U1's root bitmap from U1's cycle 1,   bit r is applied in the next update's
                       before U0's clear, hit r and wrote into    cycle 2.
                       the free M0.
-   DR-3   serious     U0 adds m = 6 (bank 0) with a mid miss;    MP forwarding keyed by mid node and bank,    testbench DR3_COVER; pipeline model
+   DR-3   serious     U0 adds m = 6 (bank 0) with a mid miss;    MP forwarding keyed by mid node and bank,    run test=hazards; pipeline model
                       U1 changes m = 38 (bank 2) of the same     REC forwarding by leaf node and slot; only
                       mid node. Keyed by node alone, U1 took     the changed field is applied.
                       bank 0's word and U0's new leaf pointer.
-   DR-4   serious     Leaf pool full. A free in cycle 5 and a    Every free applied in cycle 6; allocation    testbench DR4_COVER; pipeline model
+   DR-4   serious     Leaf pool full. A free in cycle 5 and a    Every free applied in cycle 6; allocation    run test=pools; pipeline model
                       root-miss allocation in cycle 1 of the     in cycles 1 and 3; a free and an
                       next frame met in one clock; one change    allocation of one pool accepted in one
                       was lost, and the outcome at exhaustion    cycle; the frame rule stated in the
                       was not defined.                           interface document.
-   DR-5   minor       An add for an instrument whose anchor was  A 64-bit anchor-valid register cleared by    testbench DR5_COVER; four-state reset
+   DR-5   minor       An add for an instrument whose anchor was  A 64-bit anchor-valid register cleared by    run test=outcomes; four-state reset
                       never written read random anchor flops,    reset; such an update is rejected as bad     simulation
                       so accept or reject was random and X       instrument.
                       reached the status and write enables.
-   DR-6   budget      The clock tree in RVT was estimated at     Tree in LVT or SLVT with its trunk on M6 and  insertion and skew script after the tree;
+   DR-6   budget      The clock tree in RVT was estimated at     Tree in LVT or SLVT, its trunk on M6 and     insertion and skew script after the tree;
           risk        390 ps against the 350 ps cap, and a       M7; straps sized by a drop estimate at       static IR drop in sign-off; drop estimate
-                      point-fed mesh needs about 15% of M6 and   placement before the trunk and buses are     at placement
-                      M7 a net.                                  routed.
-   R2-1   serious     After power-up MB[0] holds a stray bit.    A new-node flag is forwarded with the        testbench R21_COVER; pipeline model
+                      point-fed mesh needs about 15% of M6 and   placement, before the trunk and the buses    at placement
+                      M7 a net.                                  over the macros are routed.
+   R2-1   serious     After power-up MB[0] holds a stray bit.    A new-node flag is forwarded with the        runs test=reset and test=random_start
                       U0 allocates mid node 0 for r = 5,         update ahead's changes, so the next update
                       m = 10; U1 inserts r = 5, m = 20, hits     starts from a zero word; book-valid is set
                       the pending root bit and reads MB[0]       with the RB write in cycle 7.
                       before U0's write, so the stray bit
                       stayed as a false level.
-   R2-2   serious     Mid pool full. A delete frees a mid node   Frames are counted from the end of reset     testbench R22_COVER
+   R2-2   serious     Mid pool full. A delete frees a mid node   Frames are counted from the end of reset     runs test=pools and test=phases
                       and an insert five cycles later needs      and the pool rule is stated by frame
                       one. The outcome depended on the hidden    number in the interface document, which
                       frame phase, not on the port traffic.      the reference model follows.
-   R2-3   moderate    A status read had no defined place among   All counters are sampled in cycle 4 of the   testbench R23_COVER
+   R2-3   moderate    A status read had no defined place among   All counters are sampled in cycle 4 of the   run test=pools
                       the updates in flight, so a free count     read's frame; accepts and rejects are
                       could miss an earlier delete or include    counted at fixed frame cycles.
                       a later one.
-   R2-4   moderate    A change or delete of an absent level had  Every opcode is defined for present and     testbench R24_COVER; message model
+   R2-4   moderate    A change or delete of an absent level had  Every opcode is defined for present and      run test=outcomes; message model
                       no defined outcome, so book, pool counts   absent levels: a change inserts, a delete
                       and sequence numbers could differ.         is accepted and changes nothing, and a
                                                                  zero quantity removes.

@@ -52,7 +52,9 @@ low. ``tob_data`` is zero in a cycle in which ``tob_valid`` is low.
 
 In functional mode ``scan_mode`` and ``scan_en`` are held at 0. The scan clock has
 no functional state, and nothing that ``scan_clk`` does in functional mode is seen
-at the functional outputs.
+at the functional outputs. While ``scan_mode`` is 1 the functional outputs are
+undefined, and a scan shift leaves every register with chain data, so a reset
+(section 3) must follow before functional use.
 
 3 Reset
 =======
@@ -142,7 +144,10 @@ Every record is 128 bits wide. Its fields are given in the table below.
    ==============  ========  ==================================================
 
 When the valid bit of a top-of-book record is 0 (the book is empty), the price,
-quantity, order count and level sequence fields are 0.
+quantity, order count and level sequence fields are 0. Every field that the
+tables of this section do not list for a record kind is 0. An anchor record has
+no level fields, and an invalid-request record carries only kind, side,
+instrument, status and sequence.
 
 The outcome codes are given in the table below.
 
@@ -178,8 +183,10 @@ below gives. Each counter wraps at its width.
    15:0        free leaf nodes, 0 to 256
    ==========  ===================================================================
 
-A status record has no sequence field; its side and instrument are copied from the
-packet and its valid bit is 0.
+A status record has no sequence field. Its side and instrument are copied from
+the packet, its valid bit is 0 and its status is accepted. An anchor read of an
+instrument whose anchor is not valid is accepted, with the valid bit and the
+price field 0.
 
 6 Updates
 =========
@@ -305,10 +312,10 @@ packet in cycle 7 in frame 2.
 8.3 Anchors
 -----------
 
-A packet is decoded in the cycle after it is sampled. An anchor write is applied
-at its decode, so the update just before it uses the old anchor, and the update
-just after it, four or more cycles later, uses the new one. This holds for the
-offset of the update and for the price in its record.
+Packets are decoded one at a time in their order of arrival, each before the
+start of its frame. An anchor write is applied at its decode, so the update just
+before it uses the old anchor, and the update just after it uses the new one.
+This holds for the offset of the update and for the price in its record.
 
 8.4 Pool timing
 ---------------
@@ -328,9 +335,10 @@ the update in frame k + 1 is for the same book b and the same root index r (and
 passed the instrument and range checks), the mid node is not freed by frame k. It
 passes to the update in frame k + 1, which uses it as its own existing mid node
 (so it needs no new mid node, and any leaf that it needs is a leaf under an
-existing mid node). If that update leaves the node empty, because it is a removal
-or because it is rejected for no free node, it frees the node itself, and the
-same rule applies again to frame k + 2.
+existing mid node). If that update leaves the node empty, it frees the node
+itself, and the same rule applies again to frame k + 2. Such an update is never
+rejected for no free node, because the update that emptied the mid node freed its
+last leaf in frame k, and a leaf under an existing mid node may come from frame k.
 
 Example: the mid pool is full. In frame k a delete empties a mid node of book 3,
 and in frame k + 1 an add under another root index of book 5 needs a new mid node.

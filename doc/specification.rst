@@ -97,17 +97,22 @@ cycle, so each memory has four slots a frame, one for each phase.
    MB          2            7             9
    MP bank     2            8             9, all four banks
    LB          4            9             11
-   REC bank    4            9             11, all sixteen banks
+   REC bank    none         9             11, all sixteen banks
    ==========  ===========  ============  ==============================
 
-The phases of one memory's accesses differ, so two frames never collide. Each
+A level record is always written whole, so the walker never reads REC and its
+slot in cycle 4 stays free. The phases of one memory's accesses differ, so two
+frames never collide. Each
 write lands before the same update's descender read. Except for RP, the next
 update's write lands after it. The next update changes only RP fields whose root
 bit is clear in the current update's final bitmap, and the descender never
 selects those.
 
-The walker forms the new leaf bitmap and record in cycle 5, and the new mid and
-root bitmaps in cycle 6. The descender encodes the root bitmap in cycle 7,
+The decoder takes the packet in the last cycle of its wait (phase 3), so
+packets are decoded one at a time in their order of arrival. The walker forms
+the new leaf bitmap, the record, the emptiness of leaf and mid node and the final
+root bitmap in cycle 5 and registers them, so that the next update takes the
+final root bit from a flip-flop. The descender encodes the root bitmap in cycle 7,
 selects the mid pointer in cycle 8, encodes the mid bitmap and selects the leaf
 pointer in cycle 10, and encodes the leaf bitmap and selects one of the sixteen
 records in cycle 12. Record and price are registered at the end of cycle 13, and
@@ -135,18 +140,22 @@ earlier, so a change that an older update has already written is never undone.
    MB      final bit m                           5          3
    MP      pointer field m[3:0] of a new leaf,   3          3
            same bank only
-   LB      final leaf bitmap                     5          5
-   REC     new record, same slot only            5          5
+   LB      bit s of the leaf, with the new-node  5          5
+           flag
    ======  ====================================  =========  ================
 
 The keys are the book for RB, the mid node for MB, the mid node and bank for MP,
-the leaf node for LB, and the leaf node and slot for REC.
+and the leaf node for LB. Records need no forwarding, because the walker never
+reads them.
 
 A node that the update ahead has just allocated still holds stale data in memory
-when the next update reads it. The update ahead therefore forwards a new-node
-flag with its mid and leaf changes, and the next update then starts from a zero
-word. For the same reason the book-valid bit is set with the RB write in cycle 7,
-so that the update after a book's first insert also starts from zero.
+when the next update reads it, after power-up and after every reset, since reset
+does not clear the memories. The update ahead therefore forwards a new-node flag
+with its mid and leaf changes, and the next update then starts from a zero word.
+For the same reason the book-valid bit is set with the RB write in cycle 7, so
+that the update after a book's first insert also starts from zero. Pointer words
+of a new mid node are not cleared, because a pointer field is only read under a
+set bitmap bit.
 
 4.3 Hand-over of an emptied mid node
 ------------------------------------
@@ -165,7 +174,9 @@ mid bit is known.
 4.4 Pools and counters
 ----------------------
 
-Both pools change only on fixed phases. Mid nodes, and the leaf of a root miss,
+Both pools change only on fixed phases. The allocator finds the lowest free node
+of each pool one cycle ahead of the allocation, from the free bitmap after that
+cycle's frees, so the 256-bit search is not on the allocation path. Mid nodes, and the leaf of a root miss,
 are allocated in cycle 1, and the leaf of a mid miss in cycle 3. Every free is
 registered and applied in cycle 6. The allocator accepts a free and an
 allocation of one pool in the same cycle. An insert checks every node it needs
@@ -213,8 +224,11 @@ first cycle in which a packet is accepted are given in the interface document.
 
 The outline is a 3:2 rectangle, wider than tall, at 52% starting utilization
 (standard cells, taps and macros over the core). The 24 macros take 21,061 um2.
-With about 7,000 um2 of standard cells the core is about 54,000 um2, near
-285 x 190 um. The outline is fixed at RTL freeze from the measured cell area.
+The plan assumed about 7,000 um2 of standard cells and a core near 285 x 190 um.
+With the measured 2,700 um2 of cells, the taps and the scan flops, the floorplan
+script derives a die of 270.108 x 180.090 um and a core of 265.788 x 175.770 um
+(margin 2.16 um), which keeps the 168 um macro columns. The outline is fixed at
+RTL freeze from the frozen netlist.
 
 6.2 Macro columns
 -----------------
@@ -295,10 +309,15 @@ M6 and M7 is estimated at 300 ps (port driver 25, mux 30, trunk 145, branch 45,
 ICG 50), and the same tree in RVT at 390 ps, so the tree is built in LVT or SLVT.
 SLVT cells are at most 25% of the cells.
 
-The cell count is estimated as about 47,000, of which about 6,000 are flip-flops
-(anchors 2,048, walker words and keys about 2,600, allocator 512, output 256).
-NUM_INSTRUMENTS (48 to 64, planned 64) moves the anchors and the decoder. The
-SRAMs take about 83 mW at full rate, and the logic is estimated at 40 to 60 mW.
+The plan estimated about 47,000 cells, of which about 6,000 flip-flops. The
+first synthesis at NUM_INSTRUMENTS = 64 gave 17,642 cells, 4,654 of them
+flip-flops, in 2,700 um2. NUM_INSTRUMENTS can only move the anchors and the
+decoder (48 to 64), and 64, the top of its range, comes nearest, so the planned
+size is corrected to about 18,000 cells before placement. The estimate had
+counted the wide selects and encoders as separate gates; synthesis builds the
+64-bit priority encoders as prefix trees, the 16-way record select as AND-OR
+planes, and the walker needs no record read or record forwarding. Nothing of the
+function was cut. The SRAMs take about 83 mW at full rate.
 
 8 Verification
 ==============
