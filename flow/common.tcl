@@ -23,6 +23,19 @@ proc read_kit_libraries {{corner SS}} {
     set_dont_use [get_lib_cells $::env(DONT_USE)]
 }
 
+# The slow and fast corners together, for the stages from the clock tree on;
+# the SRAMs' typical views serve both
+proc read_kit_corners {} {
+    suppress_message STA 1212
+    suppress_message STA 1140
+    define_corners ss ff
+    foreach corner {ss ff} {
+        set libraries [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)]
+        foreach lib $libraries { read_liberty -corner $corner $lib }
+    }
+    set_dont_use [get_lib_cells $::env(DONT_USE)]
+}
+
 proc load_stage {name} {
     read_db $::flow_dir/$name.odb
 }
@@ -139,6 +152,193 @@ proc check_supplies {} {
     foreach net {VDD VSS} { check_power_grid -net $net }
 }
 
+# The load pin reached from a net through buffers and pairs of inverters, which
+# repair may put on a scan path
+proc scan_reach {net wanted} {
+    set pending [list $net 0]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net inverted]
+        if {[dict exists $seen [$net getName],$inverted]} continue
+        dict set seen [$net getName],$inverted 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {!$inverted && [$inst getName] eq [lindex $wanted 0] && [[$iterm getMTerm] getName] eq [lindex $wanted 1]} {
+                return $iterm
+            }
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend pending $out [expr {$inverted ^ [string match INV* $master]}] }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {!$inverted && [$bterm getName] eq [lindex $wanted 0]} { return $bterm }
+        }
+    }
+    return NULL
+}
+
+# Traces every chain of the chain list from scan_in to scan_out through the
+# database and fails at the first element out of order
+proc check_scan_chains {list_file} {
+    set block [ord::get_db_block]
+    set in [open $list_file]
+    set chains {}
+    while {[gets $in line] >= 0} {
+        if {[string match #* $line] || [string match chain\t* $line]} continue
+        lassign [split $line \t] chain order kind instance
+        dict lappend chains $chain [list $kind $instance]
+    }
+    close $in
+    if {![dict size $chains]} { error "no chains in $list_file" }
+
+    set count 0
+    dict for {chain elements} $chains {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach element $elements {
+            lassign $element kind name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+            if {$inst eq "NULL"} { error "scan chain $chain: no instance $name" }
+            set pins [expr {$kind eq "flop" ? {SI QN} : {D Q}}]
+            if {[scan_reach $net [list [$inst getName] [lindex $pins 0]]] eq "NULL"} {
+                error "scan chain $chain: $name/[lindex $pins 0] does not follow [$net getName]"
+            }
+            set net [[$inst findITerm [lindex $pins 1]] getNet]
+            incr count
+        }
+        if {[scan_reach $net [list "scan_out\[$chain\]" ""]] eq "NULL"} {
+            error "scan chain $chain does not end at scan_out\[$chain\]"
+        }
+    }
+    puts "scan chains: [dict size $chains] chains of $count elements traced"
+}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Signal layers, clock trunk layers and the share of each layer's tracks that
+# the global route keeps back for detailed routing
+proc set_route_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                       -clock  $::env(CTS_TRUNK_LAYERS)
+    foreach pair $::env(ROUTE_LAYER_ADJUSTMENTS) {
+        lassign [split $pair :] layers share
+        set_global_routing_layer_adjustment $layers $share
+    }
+}
+
+# Markers in a congestion or violation report of the router
+proc count_markers {report} {
+    if {![file exists $report]} { return 0 }
+    set in [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+    return $count
+}
+
+# Counts the gcell edges that the global route left over capacity, and fails
+# on any unless told not to
+proc check_overflow {stage report {strict 1}} {
+    set count [count_markers $report]
+    set out [open $::report_dir/${stage}_overflow.txt w]
+    puts $out "overflowing gcell edges $count"
+    close $out
+    puts "$stage: $count gcell edges over capacity"
+    if {$count && $strict} { error "global route leaves $count gcell edges over capacity, see $report" }
+}
+
+# Counts what the detailed router left against the rules, and fails on any
+# unless told not to
+proc check_route_violations {stage report {strict 1}} {
+    if {![file exists $report]} { error "the router wrote no violation report $report" }
+    set count [count_markers $report]
+    set out [open $::report_dir/${stage}_violations.txt w]
+    puts $out "router violations $count"
+    close $out
+    puts "$stage: $count router violations"
+    if {$count && $strict} { error "detailed routing leaves $count violations, see $report" }
+}
+
+# No net shares its name with an instance, which a netlist reader refuses
+proc check_unique_names {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[dict exists $names [$net getName]]} { lappend clashes [$net getName] }
+    }
+    if {[llength $clashes]} { error "[llength $clashes] nets share a name with an instance, such as [lindex $clashes 0]" }
+}
+
+# Every buffer and inverter drives a load
+proc check_loaded_buffers {} {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { lappend idle [$inst getName] }
+    }
+    if {[llength $idle]} { error "[llength $idle] buffers and inverters drive nothing, such as [lindex $idle 0]" }
+}
+
+# Every row is covered end to end by cells, taps and fill
+proc check_rows_filled {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend spans([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend covered([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+    set gaps 0
+    set first ""
+    foreach y [array names spans] {
+        set cells [expr {[info exists covered($y)] ? [lsort -integer -index 0 $covered($y)] : {}}]
+        foreach span $spans($y) {
+            lassign $span x0 x1
+            set reach $x0
+            foreach cell $cells {
+                lassign $cell c0 c1
+                if {$c1 <= $reach || $c0 >= $x1} continue
+                if {$c0 > $reach} {
+                    incr gaps
+                    if {$first eq ""} { set first [format "%.3f %.3f um" [expr {double($reach) / $dbu}] [expr {double($y) / $dbu}]] }
+                }
+                set reach [expr {max($reach, $c1)}]
+            }
+            if {$reach < $x1} {
+                incr gaps
+                if {$first eq ""} { set first [format "%.3f %.3f um" [expr {double($reach) / $dbu}] [expr {double($y) / $dbu}]] }
+            }
+        }
+    }
+    if {$gaps} { error "$gaps gaps left in the rows, the first at $first" }
+    puts "rows: [array size spans] row heights filled end to end"
+}
+
+proc has_antenna_rules {} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer hasDefaultAntennaRule]} { return 1 }
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach mterm [$master getMTerms] {
+                if {[$mterm hasDefaultAntennaModel]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
 # ==============================================================================
 # Timing
 # ==============================================================================
@@ -152,17 +352,100 @@ proc report_timing_summary {stage} {
     puts "$stage: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
 }
 
+# Setup and hold ends under the ECO's margins at either corner, and pins over
+# their slew, capacitance or fanout limits, written to a report and counted
+proc count_misses {stage} {
+    set file $::report_dir/${stage}_misses.txt
+    set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                            -slack_max [expr {$::env(ECO_SETUP_MARGIN) - 1e-3}]]]
+    set hold  [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                            -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 1e-3}]]]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set fanout [sta::max_fanout_violation_count]
+    set out [open $file w]
+    puts $out [format "setup ends under %s ps  %d" $::env(ECO_SETUP_MARGIN) $setup]
+    puts $out [format "hold ends under %s ps   %d" $::env(ECO_HOLD_MARGIN) $hold]
+    puts $out [format "slew                   %d" $slew]
+    puts $out [format "capacitance            %d" $capacitance]
+    puts $out [format "fanout                 %d" $fanout]
+    close $out
+    report_check_types -violators -max_slew -max_capacitance -max_fanout >> $file
+    set total [expr {$setup + $hold + $slew + $capacitance + $fanout}]
+    puts "$stage: $setup setup, $hold hold, $slew slew, $capacitance capacitance, $fanout fanout misses"
+    return $total
+}
+
+# Clock arrival at every rising-edge register and SRAM clock pin, midway
+# between its early and late value, at each corner. Insertion is the latest
+# arrival and skew the spread, both over registers and SRAMs together.
+proc report_clock_tree {stage {strict 0}} {
+    set file $::report_dir/${stage}_clock.txt
+    set out [open $file w]
+    set misses {}
+    foreach corner {ss ff} {
+        set registers {}
+        set macros {}
+        foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+            with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            set time [expr {($early + $late) / 2.0}]
+            if {[get_property [$pin instance] ref_name] in $::env(MACROS)} { lappend macros $time } else { lappend registers $time }
+        }
+        if {![llength $registers]} { error "clk reaches no register" }
+        foreach {kind times} [list registers $registers SRAMs $macros all [concat $registers $macros]] {
+            if {![llength $times]} continue
+            set least [tcl::mathfunc::min {*}$times]
+            set most  [tcl::mathfunc::max {*}$times]
+            set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts $out [format "%-3s %-9s %5d  latest %6.1f ps  mean %6.1f ps  earliest %6.1f ps  spread %5.1f ps" \
+                $corner $kind [llength $times] $most $mean $least [expr {$most - $least}]]
+        }
+        puts "$stage: clock at $corner [format {insertion %.1f ps, skew %.1f ps} $most [expr {$most - $least}]]"
+        if {$corner eq "ss" && $most > $::env(CLOCK_MAX_LATENCY)} { lappend misses "insertion [format %.1f $most] ps" }
+        if {$most - $least > $::env(CLOCK_MAX_SKEW)} { lappend misses "skew [format %.1f [expr {$most - $least}]] ps at $corner" }
+    }
+    close $out
+    if {[llength $misses]} {
+        set message "clock tree over its limits: [join $misses {, }]"
+        if {$strict} { error $message }
+        puts "warning: $message"
+    }
+}
+
+# Worst setup and hold slack of each corner, once both are loaded
+proc report_corner_slacks {stage} {
+    set file $::report_dir/${stage}_corners.txt
+    set out [open $file w]
+    foreach corner {ss ff} {
+        foreach {side name} {max setup min hold} {
+            set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
+            set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+            puts $out [format "%-3s %-6s %8s ps" $corner $name $slack]
+            puts "$stage: $corner $name $slack ps"
+        }
+    }
+    close $out
+    foreach corner {ss ff} {
+        report_checks -path_delay min -corner $corner -group_path_count 10 -format end >> $file
+        report_checks -path_delay min -corner $corner -group_path_count 3 -digits 1 > $::report_dir/${stage}_hold_$corner.txt
+    }
+}
+
 # ==============================================================================
 # Cells
 # ==============================================================================
 
-# Counts cells by Vt flavour and fails where SLVT passes its share
+# Counts cells by Vt flavour, taps and fill aside, and fails where SLVT passes
+# its share
 proc check_vt_share {report} {
     set counts {R 0 L 0 SL 0}
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
         incr total
         if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} { dict incr counts $flavour }
     }

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # flow.mk
-# Stages from RTL to a placed design
+# Stages from RTL to the final layout and hand-off views
 # ------------------------------------------------------------------------------
 # Included by the top Makefile after tools/tools.mk. Each stage saves its
 # database in $(FLOW_DIR) and reruns only when its inputs or its own settings
@@ -13,7 +13,9 @@ REPORT_DIR = $(FLOW_DIR)/reports
 STAMP_DIR  = $(FLOW_DIR)/settings
 COMMON_TCL = flow/common.tcl
 
-.PHONY: flow kit synth floorplan taps grid scan place drop congestion picture check-floorplan power-sources early-def clean-flow
+.PHONY: flow kit synth floorplan taps grid scan place stitch cts groute route fill eco final gds \
+        shift-timing layout final-picture handoff drop congestion picture check-floorplan \
+        power-sources early-def clean-flow
 
 flow: place picture check-floorplan drop
 
@@ -28,11 +30,22 @@ FLOORPLAN_SETTINGS = FP_UTILIZATION FP_ASPECT FP_CORE_MARGIN FP_MACRO_HALO FP_CO
                      FP_CHANNEL_MACRO PIN_LAYER_SIDE PIN_LAYER_SOUTH PIN_WEST PIN_EAST PIN_SOUTH \
                      PIN_SOUTH_PITCH PIN_SIDE_SPAN TAP_DISTANCE TAP_CELL SCAN_TWINS
 TAPS_SETTINGS      = TAP_CELL TAP_DISTANCE FP_MACRO_HALO
-GRID_SETTINGS      = PG_M5_WIDTH PG_M5_PITCH PG_M6_WIDTH PG_M6_PITCH PG_M7_WIDTH PG_M7_PITCH
+GRID_SETTINGS      = PG_M5_WIDTH PG_M5_PITCH PG_M5_MACRO_PITCH PG_M6_WIDTH PG_M6_PITCH PG_M7_WIDTH PG_M7_PITCH
 SCAN_SETTINGS      = SCAN_TWINS
 PLACE_SETTINGS     = PLACE_DENSITY PLACE_SEED DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      MIN_CLOCK_LAYER LAYER_ADJUSTMENT MAX_SLVT_SHARE
 DROP_SETTINGS      = PG_FEED_PITCH PG_SUPPLY_VOLTS PG_DROP_LIMIT PG_MACRO_POWER
+STITCH_SETTINGS    = SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER SCAN_BAND SCAN_EN_BUFFER SCAN_EN_FANOUT \
+                     PORT_BUFFER_EXCEPT
+CTS_SETTINGS       = DONT_USE ROUTE_LAYER_ADJUSTMENTS CLOCK_ROOT_CELL CTS_BUFFERS CTS_ROOT_BUFFER \
+                     CTS_TRUNK_LAYERS CTS_TEST_CLOCK CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
+                     CLOCK_MAX_LATENCY CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN MAX_SLVT_SHARE
+GROUTE_SETTINGS    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS \
+                     GROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS
+FILL_SETTINGS      = FILL_CELLS
+ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
+FINAL_SETTINGS     = CLOCK_MAX_LATENCY CLOCK_MAX_SKEW MAX_SLVT_SHARE ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 define stage_stamp
 $(STAMP_DIR)/$(1).txt: FORCE
@@ -47,6 +60,13 @@ $(eval $(call stage_stamp,grid,$(GRID_SETTINGS)))
 $(eval $(call stage_stamp,scan,$(SCAN_SETTINGS)))
 $(eval $(call stage_stamp,place,$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,drop,$(DROP_SETTINGS)))
+$(eval $(call stage_stamp,stitch,$(STITCH_SETTINGS)))
+$(eval $(call stage_stamp,cts,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,groute,$(GROUTE_SETTINGS)))
+$(eval $(call stage_stamp,route,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,fill,$(FILL_SETTINGS)))
+$(eval $(call stage_stamp,eco,$(ECO_SETTINGS)))
+$(eval $(call stage_stamp,final,$(FINAL_SETTINGS)))
 
 .PHONY: FORCE
 FORCE:
@@ -62,7 +82,9 @@ kit: $(TECH_LEF)
 $(TECH_LEF): flow/reduce_stack.py
 	@python3 flow/reduce_stack.py --out $(KIT_DIR)
 
-$(SET_RC) $(MAKE_TRACKS): $(TECH_LEF)
+# Files that a stage writes beside its database get an empty recipe, so that
+# make reads their times again once the stage has run
+$(SET_RC) $(MAKE_TRACKS): $(TECH_LEF) ;
 
 # ==============================================================================
 # Synthesis
@@ -120,10 +142,136 @@ $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/5_scan.odb flow/place.tcl $(COMMON_TCL) $(F
 	@echo "flow: 6_place"
 	@$(call ROUTER,flow/place.tcl,$(LOG_DIR)/6_place.log) > /dev/null || { tail -20 $(LOG_DIR)/6_place.log; exit 1; }
 
-$(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
+$(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb ;
 
 # The placed DEF is what sign-off's early run reads
 early-def: $(FLOW_DIR)/6_place.def
+
+# ==============================================================================
+# Scan chains by location
+# ==============================================================================
+
+stitch: $(FLOW_DIR)/7_stitch.odb
+
+$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_place.odb flow/scan_stitch.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/stitch.txt
+	@echo "flow: 7_stitch"
+	@$(call ROUTER,flow/scan_stitch.tcl,$(LOG_DIR)/7_stitch.log) > /dev/null || { tail -20 $(LOG_DIR)/7_stitch.log; exit 1; }
+
+$(FLOW_DIR)/7_stitch.def $(FLOW_DIR)/7_stitch.v $(REPORT_DIR)/scan_chains.tsv: $(FLOW_DIR)/7_stitch.odb ;
+
+# ==============================================================================
+# Clock tree and repair at SS and FF
+# ==============================================================================
+
+cts: $(FLOW_DIR)/8_cts.odb
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_stitch.odb flow/cts.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/cts.txt
+	@echo "flow: 8_cts"
+	@$(call ROUTER,flow/cts.tcl,$(LOG_DIR)/8_cts.log) > /dev/null || { tail -20 $(LOG_DIR)/8_cts.log; exit 1; }
+
+# ==============================================================================
+# Global route and repair on its wires
+# ==============================================================================
+
+groute: $(FLOW_DIR)/9_groute.odb
+
+$(FLOW_DIR)/9_groute.odb: $(FLOW_DIR)/8_cts.odb flow/groute.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/groute.txt
+	@echo "flow: 9_groute"
+	@$(call ROUTER,flow/groute.tcl,$(LOG_DIR)/9_groute.log) > /dev/null || { tail -20 $(LOG_DIR)/9_groute.log; exit 1; }
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+route: $(FLOW_DIR)/10_route.odb
+
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/9_groute.odb flow/route.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/route.txt
+	@echo "flow: 10_route"
+	@$(call ROUTER,flow/route.tcl,$(LOG_DIR)/10_route.log) > /dev/null || { tail -20 $(LOG_DIR)/10_route.log; exit 1; }
+
+# ==============================================================================
+# Fill, ECO and final layout
+# ==============================================================================
+
+FINAL_NETLIST = $(FLOW_DIR)/13_final.v
+
+fill: $(FLOW_DIR)/11_fill.odb
+
+$(FLOW_DIR)/11_fill.odb: $(FLOW_DIR)/10_route.odb flow/fill.tcl $(COMMON_TCL) $(STAMP_DIR)/fill.txt
+	@echo "flow: 11_fill"
+	@$(call ROUTER,flow/fill.tcl,$(LOG_DIR)/11_fill.log) > /dev/null || { tail -20 $(LOG_DIR)/11_fill.log; exit 1; }
+
+$(FLOW_DIR)/11_fill.spef: $(FLOW_DIR)/11_fill.odb flow/eco_extract.tcl $(COMMON_TCL) $(FUNC_SDC)
+	@echo "flow: 11_fill parasitics"
+	@$(call ROUTER,flow/eco_extract.tcl,$(LOG_DIR)/11_fill_spef.log) > /dev/null || { tail -20 $(LOG_DIR)/11_fill_spef.log; exit 1; }
+
+eco: $(FLOW_DIR)/12_eco.odb
+
+$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/11_fill.odb $(FLOW_DIR)/11_fill.spef flow/eco.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/eco.txt
+	@echo "flow: 12_eco"
+	@$(call ROUTER,flow/eco.tcl,$(LOG_DIR)/12_eco.log) > /dev/null || { tail -20 $(LOG_DIR)/12_eco.log; exit 1; }
+
+final: $(FLOW_DIR)/13_final.odb
+
+$(FLOW_DIR)/13_final.odb: $(FLOW_DIR)/12_eco.odb flow/final.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/final.txt
+	@echo "flow: 13_final"
+	@$(call ROUTER,flow/final.tcl,$(LOG_DIR)/13_final.log) > /dev/null || { tail -20 $(LOG_DIR)/13_final.log; exit 1; }
+
+$(FLOW_DIR)/13_final.def $(FINAL_NETLIST) $(FLOW_DIR)/13_final.spef $(FLOW_DIR)/13_final.sdc: $(FLOW_DIR)/13_final.odb ;
+
+gds: $(FLOW_DIR)/13_final.gds
+
+$(FLOW_DIR)/13_final.gds: $(FLOW_DIR)/13_final.def flow/gds.py $(KLAYOUT_TECH)
+	@echo "flow: 13_final.gds"
+	@python3 flow/gds.py --def $< --lyt $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --macros $(MACROS) --out $@ > $(LOG_DIR)/13_final_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/13_final_gds.log; exit 1; }
+
+shift-timing: $(REPORT_DIR)/final_shift_corners.txt
+
+$(REPORT_DIR)/final_shift_corners.txt: $(FLOW_DIR)/13_final.odb flow/shift_timing.tcl $(COMMON_TCL) $(SHIFT_SDC)
+	@echo "flow: shift mode timing"
+	@$(call ROUTER,flow/shift_timing.tcl,$(LOG_DIR)/shift_timing.log) > /dev/null || { tail -20 $(LOG_DIR)/shift_timing.log; exit 1; }
+
+layout: gds shift-timing final-picture
+
+final-picture: $(REPORT_DIR)/13_final.png
+
+$(REPORT_DIR)/13_final.png: $(FLOW_DIR)/13_final.def flow/picture.tcl
+	@echo "flow: final picture"
+	@PICTURE_STAGE=13_final $(call LAYOUT_TCL,flow/picture.tcl,$(LOG_DIR)/final_picture.log) > /dev/null || { tail -20 $(LOG_DIR)/final_picture.log; exit 1; }
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef _ss.lib _ff.lib .v .spef .sdc .gds)
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@{ echo "# Generated by flow/flow.mk from $(FUNC_SDC): set_driving_cell removed"; grep -v '^set_driving_cell' $<; } > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN).lef &: $(FLOW_DIR)/13_final.odb $(HANDOFF_SDC) flow/handoff.tcl $(COMMON_TCL)
+	@echo "flow: hand-off views at SS"
+	@HANDOFF_CORNER=SS $(call ROUTER,flow/handoff.tcl,$(LOG_DIR)/handoff_ss.log) > /dev/null || { tail -20 $(LOG_DIR)/handoff_ss.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN)_ff.lib: $(FLOW_DIR)/13_final.odb $(HANDOFF_SDC) flow/handoff.tcl $(COMMON_TCL)
+	@echo "flow: hand-off views at FF"
+	@HANDOFF_CORNER=FF $(call ROUTER,flow/handoff.tcl,$(LOG_DIR)/handoff_ff.log) > /dev/null || { tail -20 $(LOG_DIR)/handoff_ff.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).spef: $(FLOW_DIR)/13_final.spef
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).sdc: $(FLOW_DIR)/13_final.sdc
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/13_final.gds
+	@mkdir -p $(@D) && cp $< $@
 
 # ==============================================================================
 # Feed points and drop estimate
@@ -159,7 +307,7 @@ picture: $(REPORT_DIR)/place.png
 
 $(REPORT_DIR)/place.png: $(FLOW_DIR)/6_place.def flow/picture.tcl
 	@echo "flow: picture"
-	@$(call LAYOUT_TCL,flow/picture.tcl,$(LOG_DIR)/picture.log) > /dev/null || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@PICTURE_STAGE=6_place $(call LAYOUT_TCL,flow/picture.tcl,$(LOG_DIR)/picture.log) > /dev/null || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 check-floorplan: $(FLOW_DIR)/6_place.def scripts/check_floorplan.py
 	@python3 scripts/check_floorplan.py --settings flow/settings.mk \

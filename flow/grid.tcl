@@ -40,8 +40,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # Macro grids
 # ==============================================================================
 
+# Over the SRAMs, M5 straps come denser than in the core, so that even the
+# narrow leaf bitmap SRAM has several of each net on its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0.0
+add_pdn_stripe -grid macros -layer M5 -width $::env(PG_M5_WIDTH) -pitch $::env(PG_M5_MACRO_PITCH) -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -1,13 +1,14 @@
 # ------------------------------------------------------------------------------
 # picture.tcl
-# Pictures of the placed design and of its grid
+# Pictures of a stage's layout and of its grid
 # ------------------------------------------------------------------------------
 
 set flow_dir [file normalize $::env(FLOW_DIR)]
+set stage $::env(PICTURE_STAGE)
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-read_def $flow_dir/6_place.def
+read_def $flow_dir/$stage.def
 
 # save_image takes display options one pair at a time
 proc picture {file shown {grid 0}} {
@@ -20,6 +21,11 @@ proc picture {file shown {grid 0}} {
     if {![file exists $file]} { error "no picture $file was written" }
 }
 
-# Cells, macros and pins; then the M5 to M7 grid over them
-picture $flow_dir/reports/place.png {M4 M5}
-picture $flow_dir/reports/grid.png {M5 M6 M7} 1
+# Placed cells, macros and pins, with the M5 to M7 grid apart; a routed
+# layout with its signal wires
+if {$stage eq "6_place"} {
+    picture $flow_dir/reports/place.png {M4 M5}
+    picture $flow_dir/reports/grid.png {M5 M6 M7} 1
+} else {
+    picture $flow_dir/reports/$stage.png {M2 M3 M4 M5 M6 M7}
+}

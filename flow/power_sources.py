@@ -4,9 +4,10 @@
 # ------------------------------------------------------------------------------
 """Run as: openroad -python flow/power_sources.py, with flow/settings.mk exported.
 
-Each supply gets a square lattice of points centred on the core, VSS offset
-by half a pitch from VDD, and every point moves onto the middle of the
-nearest M7 strap of its own net.
+Each supply gets a square lattice of points on the same rows, centred on the
+core. Along a row VDD and VSS alternate half a pitch apart, so that each net
+keeps as many points as the core holds, and every point moves onto the middle
+of the nearest M7 strap of its own net.
 """
 
 import os
@@ -63,10 +64,10 @@ def lattice(start, low, high):
 middle_x = (x0 + x1) / 2
 middle_y = (y0 + y1) / 2
 points = {}
-for net, shift in (("VDD", 0.0), ("VSS", pitch / 2)):
+for net, shift in (("VDD", -pitch / 4), ("VSS", pitch / 4)):
     lines = straps(net)
     chosen = []
-    for y in lattice(middle_y + shift, y0, y1):
+    for y in lattice(middle_y, y0, y1):
         for x in lattice(middle_x + shift, x0, x1):
             near = min((strap for strap in lines if strap[1] <= y <= strap[2]), key=lambda strap: abs(strap[0] - x), default=None)
             if near is None:

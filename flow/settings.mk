@@ -12,6 +12,7 @@
 export DESIGN        = price_index
 export RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 export FUNC_SDC      = constraints/func.sdc
+export SHIFT_SDC     = constraints/shift.sdc
 export FLOW_DIR      = build/flow
 export KIT_DIR       = build/kit
 export THREADS       = 8
@@ -25,21 +26,27 @@ LIB_DIR             = $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF      = $(KIT_DIR)/asap7_tech_m7.lef
 export SET_RC        = $(KIT_DIR)/setRC.tcl
 export MAKE_TRACKS   = $(KIT_DIR)/make_tracks.tcl
+export RCX_RULES     = $(KIT_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH  = $(KIT_DIR)/asap7_m7.lyt
 export SITE          = asap7sc7p5t
 
 export MACROS        = fakeram7_128x64 fakeram7_256x256 fakeram_256x64 fakeram_256x128 fakeram7_256x32
 export MACRO_LEFS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export MACRO_LIBS    = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# The SRAMs have no layout: the GDS holds them as empty cells
 
 # Logic in LVT and RVT; SLVT only for the clock tree
 VT_TAGS              = L R
 export CELL_LEFS     = $(foreach vt,$(VT_TAGS) SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export CELL_GDS      = $(foreach vt,$(VT_TAGS) SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ss_libs              = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
                        $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
                        $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
                        $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
                        $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 export SS_LIBS       = $(call ss_libs,RVT) $(call ss_libs,LVT) $(call ss_libs,SLVT)
+# Fast corner, for hold from the clock tree on
+export FF_LIBS       = $(subst _SS_,_FF_,$(SS_LIBS))
 # Typical corner, for the drop estimate
 export TT_LIBS       = $(subst _SS_,_TT_,$(SS_LIBS))
 export MAX_SLVT_SHARE = 0.25
@@ -105,32 +112,111 @@ export TAP_DISTANCE     = 25
 # pins; M6 and M7 form the mesh that the M7 feed points drive. M6 and M7 take
 # no strap wider than 0.544 um (the technology's width table), so the mesh is
 # sized by its pitch: 0.544 um in 5.4 um is 10% of each layer for each net.
-export PG_M5_WIDTH      = 0.12
-export PG_M5_PITCH      = 5.4
-export PG_M6_WIDTH      = 0.544
-export PG_M6_PITCH      = 5.4
-export PG_M7_WIDTH      = 0.544
-export PG_M7_PITCH      = 5.4
-export PG_FEED_PITCH    = 40.0
-export POWER_SOURCES    = signoff/power_sources.toml
-export PG_SUPPLY_VOLTS  = 0.70
-export PG_DROP_LIMIT    = 0.03
+# Over the SRAMs, M5 comes twice as dense: the sign-off drop with the SRAMs'
+# full power reached 3.2% where the narrow leaf bitmap SRAM had a single M5
+# strap of each net.
+export PG_M5_WIDTH       = 0.12
+export PG_M5_PITCH       = 5.4
+export PG_M5_MACRO_PITCH = 2.7
+export PG_M6_WIDTH       = 0.544
+export PG_M6_PITCH       = 5.4
+export PG_M7_WIDTH       = 0.544
+export PG_M7_PITCH       = 5.4
+export PG_FEED_PITCH     = 40.0
+export POWER_SOURCES     = signoff/power_sources.toml
+export PG_SUPPLY_VOLTS   = 0.70
+export PG_DROP_LIMIT     = 0.03
 # SRAM power at full rate, W, from the specification
-export PG_MACRO_POWER   = fakeram7_128x64:0.003 fakeram7_256x32:0.003 fakeram_256x64:0.003 \
-                          fakeram_256x128:0.005 fakeram7_256x256:0.006
+export PG_MACRO_POWER    = fakeram7_128x64:0.003 fakeram7_256x32:0.003 fakeram_256x64:0.003 \
+                           fakeram_256x128:0.005 fakeram7_256x256:0.006
 
 # ==============================================================================
 # Routing layers
 # ==============================================================================
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export MIN_CLOCK_LAYER   = M4
-export LAYER_ADJUSTMENT  = 0.25
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export MIN_CLOCK_LAYER         = M4
+export LAYER_ADJUSTMENT        = 0.25
+# Global route from the clock tree on. M6 and M7 carry long straight wires
+# over the macro columns, where pin access needs no reserve and the straps
+# already take a fifth of the tracks.
+export ROUTE_LAYER_ADJUSTMENTS = M2-M5:0.25 M6-M7:0.10
+# Rounds against overflow; the router's own end after two rounds that gain
+# little left single edges over their reserve while tracks were free
+export GROUTE_ITERATIONS       = 100
 
 # ==============================================================================
 # Placement
 # ==============================================================================
 
-export PLACE_DENSITY    = 0.62
+# Channels A and B take nearly all the logic beside the SRAM pin edges, and
+# more than 500 nets cross the mid columns on M6 there. A lower target spreads
+# that logic along the channels, so the crossings spread too.
+export PLACE_DENSITY    = 0.50
 export PLACE_SEED       = 1
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+export SCAN_CHAINS        = 8
+# Latch on the launching clock wherever a chain passes to another clock
+export SCAN_LOCKUP_CELL   = DLLx1_ASAP7_75t_R
+export SCAN_PORT_BUFFER   = BUFx4_ASAP7_75t_R
+# Width of the bands of the serpentine order within one clock domain
+export SCAN_BAND          = 5.0
+export SCAN_EN_BUFFER     = BUFx4_ASAP7_75t_R
+export SCAN_EN_FANOUT     = 24
+# Ports that need no buffer of their own: the clocks feed the clock mux alone
+export PORT_BUFFER_EXCEPT = clk scan_clk
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+export CLOCK_ROOT_CELL   = u_clock_mux.u_mux
+# LVT buffers; the trunk, the nets that reach no register, routes on M6 and M7
+export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
+export CTS_TRUNK_LAYERS  = M6-M7
+export CTS_TEST_CLOCK    = scan_clk
+# Each SRAM clock pin gets a buffer of its own, which the tree builder
+# balances with the registers
+export CTS_MACRO_BUFFER  = BUFx8_ASAP7_75t_L
+# Aims of the tree builder at SS, and the limits that the final stage holds
+# the tree to
+export CTS_MAX_SKEW      = 40
+export CTS_MAX_SLEW      = 60
+export CLOCK_MAX_LATENCY = 350
+export CLOCK_MAX_SKEW    = 80
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+export SETUP_MARGIN = 10
+export HOLD_MARGIN  = 15
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+
+# Each Vt has its own fill, so that the implant runs on between like cells
+export FILL_CELLS = $(foreach vt,$(VT_TAGS) SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ==============================================================================
+# ECO on the routed layout
+# ==============================================================================
+
+# Ends under these slacks on the extracted layout are repaired
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 10
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+export HANDOFF_DIR = $(FLOW_DIR)/handoff
+# Timing models come from the functional constraints without set_driving_cell
+export HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN)_model.sdc
