@@ -4,8 +4,9 @@
 # eqcheck of the flow's last netlist against the RTL
 # ------------------------------------------------------------------------------
 #
-# tools/equiv.sh WORK_DIR NETLIST STAGES_DIR TOP "LIBERTY FILES" RTL_FILES..
-# Only exit 0 is a proof; eqcheck's 2 (no answer) fails here too.
+# tools/equiv.sh WORK_DIR NETLIST STAGES_DIR TOP "LIBERTY FILES" "REMOVED PORTS" RTL_FILES..
+# Only exit 0 is a proof; eqcheck's 2 (no answer) fails here too. The removed
+# ports are outputs that scan adds (scan_out), taken off both designs.
 
 set -euo pipefail
 
@@ -14,7 +15,8 @@ netlist=$2
 stages=$3
 top=$4
 libs=$5
-shift 5
+removed=$6
+shift 6
 rtl=("$@")
 
 mkdir -p "$work/in"
@@ -24,23 +26,40 @@ root=$(pwd)
 
 lib_args=()
 for lib in $libs; do lib_args+=(--lib "$lib"); done
+port_args=()
+for port in $removed; do port_args+=(--remove-port "$port"); done
 
 # ==============================================================================
 # Reference from the RTL
 # ==============================================================================
 
-gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" \
+gatesyn ref --top "$top" "${lib_args[@]}" "${port_args[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" \
     "${rtl[@]/#/$root/}" > "$work/ref.log" 2>&1
 
 # ==============================================================================
-# Candidate: the netlist without its well taps, which have no function
+# Candidate: the netlist without its well taps and fill, which have no
+# function, and without the removed ports
 # ==============================================================================
 
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+python3 - "$netlist" "$work/in/net.v" "$top" $removed <<'EOF'
 import re, sys
-text = open(sys.argv[1]).read()
-text = re.sub(r"^\s*TAPCELL_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$\n?", "", text, flags=re.M)
-open(sys.argv[2], "w").write(text)
+source, target, top, removed = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+text = open(source).read()
+text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$\n?", "", text, flags=re.M)
+header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, flags=re.M | re.S)
+if not header:
+    sys.exit(f"equiv: no module {top} in {source}")
+for port in removed:
+    names = [name.strip() for name in header.group(1).split(",")]
+    if port not in names:
+        sys.exit(f"equiv: {source} has no port {port}")
+    ports = ",\n    ".join(name for name in names if name != port)
+    text = text[:header.start(1)] + ports + text[header.end(1):]
+    text, count = re.subn(r"^(\s*)output(\s+(?:\[[^]]+\]\s*)?)" + re.escape(port) + r"\s*;", r"\1wire\2" + port + ";", text, flags=re.M)
+    if count != 1:
+        sys.exit(f"equiv: no output declaration of {port} in {source}")
+    header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, flags=re.M | re.S)
+open(target, "w").write(text)
 EOF
 
 rm -rf "$work/in/stages"

@@ -5,6 +5,8 @@
 # The flow names only the variables below; which program stands behind each
 # is decided here.
 
+include tools/poppy.mk
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
@@ -34,9 +36,17 @@ LAYOUT_TCL    = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) o
 # ==============================================================================
 
 EQUIV_DIR = $(FLOW_DIR)/equiv
+# Outputs that scan adds, compared in neither design
+EQUIV_REMOVED_PORTS = scan_out
 
-.PHONY: equiv
+.PHONY: equiv equiv-final
 equiv: place
 	@echo "equivalence"
 	@bash tools/equiv.sh $(EQUIV_DIR) $(FLOW_DIR)/6_place.v $(FLOW_DIR)/1_synth/stages $(DESIGN) \
-	  "$(SS_LIBS) $(MACRO_LIBS)" $(RTL_FILES)
+	  "$(SS_LIBS) $(MACRO_LIBS)" "$(EQUIV_REMOVED_PORTS)" $(RTL_FILES)
+
+# The routed netlist, with its chains, lockup latches and clock tree
+equiv-final: $(FINAL_NETLIST)
+	@echo "equivalence of the final netlist"
+	@bash tools/equiv.sh $(FLOW_DIR)/equiv_final $(FINAL_NETLIST) $(FLOW_DIR)/1_synth/stages $(DESIGN) \
+	  "$(SS_LIBS) $(MACRO_LIBS)" "$(EQUIV_REMOVED_PORTS)" $(RTL_FILES)
