@@ -237,6 +237,8 @@ layout: gds shift-timing final-picture
 
 final-picture: $(REPORT_DIR)/13_final.png
 
+$(REPORT_DIR)/13_final_small.png: $(REPORT_DIR)/13_final.png ;
+
 $(REPORT_DIR)/13_final.png: $(FLOW_DIR)/13_final.def flow/picture.tcl
 	@echo "flow: final picture"
 	@PICTURE_STAGE=13_final $(call LAYOUT_TCL,flow/picture.tcl,$(LOG_DIR)/final_picture.log) > /dev/null || { tail -20 $(LOG_DIR)/final_picture.log; exit 1; }

@@ -58,14 +58,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
 
-# ==============================================================================
-# Mutants
-# ==============================================================================
-
-[[mutants.keep]]
-module = "clock_gate"
-reason = "a kit ICG cell; its latch must see the clock before the enables that the same edge changes"
-
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]

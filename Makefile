@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build, test, flow and sign-off of price_index
+# ------------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+# Sources whose content is unchanged since the last build get that build's
+# dates back, so a new checkout redoes only the stages whose inputs changed.
+$(info $(shell python3 flow/content_dates.py build/content_dates.json))
+
+SIGNOFF_CONFIG := signoff/price_index.toml
+SIGNOFF_DIR    := build/signoff
+
+include tools/tools.mk
+include tools/simulator.mk
+include flow/flow.mk
+include scripts/checks.mk
+include tests/tests.mk
+include model/model.mk
+
+.PHONY: help ci signoff-function signoff-early signoff signoff-record lock
+
+help:
+	@echo "make ci        checks of every landing (README, section Test)"
+	@echo "make bench     testbench runs on the RTL"
+	@echo "make flow      synthesis to placement, picture and floorplan check"
+	@echo "make signoff   the whole flow to GDS and the full sign-off run"
+	@echo "make model     Murphi models (outside CI)"
+
+# ==============================================================================
+# Sign-off runs
+# ==============================================================================
+
+lock:
+	signoff lock
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+
+# Every stage to GDS, the hand-off views, the final proof and the project's own
+# scripts, then the whole sign-off run. The run's verdict is its last line.
+signoff: layout handoff equiv-final
+	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/price_index
+
+# The same, recording the main figures into runs/signoff.csv
+signoff-record: layout handoff equiv-final
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/price_index
+
+signoff-early: $(FLOW_DIR)/6_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place.def --out $(SIGNOFF_DIR)/early
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+ci: cases-check signoff-function place check-floorplan equiv signoff-early
