@@ -1,0 +1,30 @@
+.. ----------------------------------------------------------------------------
+.. README.rst
+.. Table of the runs of price_index
+.. ----------------------------------------------------------------------------
+
+==============================================
+Price-Level Index Engine: Runs
+==============================================
+
+Every run that decided something has a record beside this file. The table below
+gives the stage each run reached and its main figures. Setup WNS is at SS in
+func mode and hold at the worst corner. layout.png is the final layout as
+flow/picture.tcl draws it (macros and M4), taken from run R05. signoff.csv is
+written by the sign-off command's ``--record`` option in run R05.
+
+.. table:: Runs
+
+   ===  ========================  ===========  =======  ==========  ================  =====  ==========================
+   Run  Stage reached             Setup WNS    TNS      Hold        Overflow          DRC    Area
+   ===  ========================  ===========  =======  ==========  ================  =====  ==========================
+   R01  global placement,         not judged   --       --          --                --     24 macros, 21,061 um2
+        stand-in netlist
+   R02  global placement          +65.3 ps     0        not judged  57 edges, trial   --     17,635 cells, core
+                                                                    global route             46,718 um2
+   R03  mutant check on the RTL   --           --       --          --                --     --
+   R04  detailed route and        varied       --       --          M6 at the mid     --     see record
+        sign-off, several runs                                      column, then 0
+   R05  sign-off, PASS            +51.5 ps     0        +15.1 ps    0                 0      3,468 um2 of cells, core
+                                                        (FF)                                 46,727 um2
+   ===  ========================  ===========  =======  ==========  ================  =====  ==========================
