@@ -277,10 +277,30 @@ at M7 points on a 40 um pitch in each direction for each of VDD and VSS. At the
 typical corner the limit of 3% is 21 mV a rail. The hottest 40 um tile (LB and
 the record columns) draws about 10 mA a feed point, so a point-fed mesh needs
 roughly 15% of M6 and of M7 for each net. The straps are sized by a drop estimate
-at placement, with the SRAM powers of the requirements, before the clock trunk
+at placement, with the estimated SRAM powers (3 mW for each 256x64, 256x32 and
+128x64, 5 mW for each 256x128 and 6 mW for the 256x256), before the clock trunk
 and the buses over the macros are routed. Over the macro columns M6 is the only
 free horizontal layer, and after the straps it keeps about 1,900 tracks for the
 400 to 500 signals that cross each pair of columns.
+
+The technology allows no M6 or M7 strap wider than 0.544 um, so the mesh is sized
+by its pitch. The table below gives the grid as built.
+
+.. table:: Power grid
+
+   =======  ==========  ==========  ===============================================
+   Layer    Width (um)  Pitch (um)  Notes
+   =======  ==========  ==========  ===============================================
+   M1, M2   rails       row         follow the standard-cell rows
+   M5       0.12        5.4         2.7 over the SRAMs, to reach their M4 pins
+   M6       0.544       5.4         10% of the layer for each net
+   M7       0.544       5.4         10% of the layer for each net, feed points
+   =======  ==========  ==========  ===============================================
+
+Each rail is fed at 35 points of a 40 um lattice on its own M7 straps. The
+lattices of VDD and VSS share rows and stand 20 um apart. The drop estimate at
+placement and the sign-off drop in run R05 (VDD 2.56%, VSS 2.40%) are within the
+limit of 3%.
 
 7 Budgets
 =========

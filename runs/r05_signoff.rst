@@ -51,7 +51,7 @@ about 1,580 hold buffers, because the SRAMs need 55 ps of hold.
 ====================
 
 Paths through the SRAMs rest on their typical-only view with a 10% derate, and
-the SRAM power on the requirements' estimates, so those slacks and the static
+the SRAM power on estimated figures, so those slacks and the static
 drop are estimates. The DRC deck ran on 107 of the die's 532 windows. ASAP7 has
 no antenna rules and no device-level LVS deck. The margins are thin: 51.5 ps of
 setup at SS, 15.1 ps of hold at FF and 0.44 points of static drop on VDD.
