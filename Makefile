@@ -42,7 +42,7 @@ signoff-function:
 
 # Every stage to GDS, the hand-off views, the final proof and the project's own
 # scripts, then the whole sign-off run. The run's verdict is its last line.
-signoff: layout handoff equiv-final
+signoff: layout handoff equiv-final power-sources-check
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/price_index
 
@@ -57,4 +57,4 @@ signoff-early: $(FLOW_DIR)/6_place.def
 # Continuous integration
 # ==============================================================================
 
-ci: cases-check signoff-function place check-floorplan equiv signoff-early
+ci: cases-check signoff-function place check-floorplan power-sources-check equiv signoff-early

@@ -351,3 +351,18 @@ four cycles, back-to-back updates to one book, delete cascades, pool exhaustion,
 configuration, every arrival phase of a frame and reset in mid-traffic. Each
 finding of the design review has a directed sequence in the testbench and a
 property or run of the pipeline model.
+
+The block is implemented flat, as one level, so flat timing across a hierarchy
+does not apply: the sign-off times the whole layout at once. The project's own
+scripts cover what the sign-off command does not measure: clock insertion delay,
+skew and clock slew at every corner and mode, the layer check of the GDS,
+utilization and SLVT share, a scan shift simulation through every chain, and a
+four-state simulation in which no control output is unknown after reset. Clock
+insertion and skew count every clock sink (registers, SRAM clock pins and
+lockup latches), each at the mean of its early and late arrival.
+
+The pipeline model showed that a free and an allocation of one pool never fall
+in the same cycle, so the allocator's ability to take both is margin. It also
+showed that the new-node flag and setting book-valid in cycle 7 are both needed
+for mid nodes, while for leaves either the new-node flag or a forward of the whole
+leaf bitmap suffices.

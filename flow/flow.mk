@@ -17,7 +17,7 @@ COMMON_TCL = flow/common.tcl
         shift-timing layout final-picture handoff drop congestion picture check-floorplan \
         power-sources early-def clean-flow
 
-flow: place picture check-floorplan drop
+flow: place picture check-floorplan drop power-sources-check
 
 # ==============================================================================
 # Settings by stage
@@ -280,6 +280,18 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/13_final.gds
 # ==============================================================================
 
 power-sources: $(POWER_SOURCES)
+
+# The sign-off configuration includes a committed copy of the feed points. The
+# flow writes only under build/, so a changed outline shows here as a
+# difference, and power-sources-update copies the new points by hand.
+.PHONY: power-sources-check power-sources-update
+power-sources-check: $(POWER_SOURCES)
+	@cmp -s $(POWER_SOURCES) $(POWER_SOURCES_SIGNOFF) \
+	  || { echo "flow: $(POWER_SOURCES_SIGNOFF) differs from $(POWER_SOURCES); run make power-sources-update"; exit 1; }
+	@echo "flow: feed points of the sign-off configuration match the grid"
+
+power-sources-update: $(POWER_SOURCES)
+	cp $(POWER_SOURCES) $(POWER_SOURCES_SIGNOFF)
 
 $(POWER_SOURCES): $(FLOW_DIR)/4_grid.odb flow/power_sources.py $(STAMP_DIR)/drop.txt
 	@echo "flow: power_sources"

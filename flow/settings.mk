@@ -123,7 +123,8 @@ export PG_M6_PITCH       = 5.4
 export PG_M7_WIDTH       = 0.544
 export PG_M7_PITCH       = 5.4
 export PG_FEED_PITCH     = 40.0
-export POWER_SOURCES     = signoff/power_sources.toml
+export POWER_SOURCES     = $(FLOW_DIR)/power_sources.toml
+export POWER_SOURCES_SIGNOFF = signoff/power_sources.toml
 export PG_SUPPLY_VOLTS   = 0.70
 export PG_DROP_LIMIT     = 0.03
 # SRAM power at full rate, W, from the specification
