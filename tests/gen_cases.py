@@ -74,6 +74,7 @@ class Run:
         self.kinds = set()
         self.phase_pairs = set()
         self.takeovers = 0
+        self.labels = []
         self.reset(reset_cycles)
 
     # -------------------------------------------------------------------------
@@ -111,6 +112,10 @@ class Run:
             cycle += 1
         self.floor = cycle
 
+    def label(self, text):
+        """Names the sequence that starts with the next stimulus entry in both case files."""
+        self.labels.append([len(self.stimulus), None, text])
+
     def marker(self, kind, payload=0):
         self.stimulus.append((self.next_cycle(4), kind, payload))
 
@@ -120,6 +125,9 @@ class Run:
         self.stimulus.append((cycle, STIM_PACKET, value))
         self.last_packet = cycle
         self.floor = cycle
+        for label in self.labels:
+            if label[1] is None:
+                label[1] = cycle
         if self.reset_start <= cycle < self.reset_end:
             return None
 
@@ -196,9 +204,11 @@ class Run:
         return self.send(pim.packet(OP_CONFIG, side, instrument, price, 0, 0,
                                     SUB_ANCHOR_READ), spacing)
 
-    def status_read(self, side=0, instrument=0, spacing=4):
-        return self.send(pim.packet(OP_CONFIG, side, instrument, self.rng.getrandbits(32),
-                                    self.rng.getrandbits(32), self.rng.getrandbits(16),
+    def status_read(self, side=0, instrument=0, spacing=4, junk=True):
+        price = self.rng.getrandbits(32) if junk else 0
+        quantity = self.rng.getrandbits(32) if junk else 0
+        order_count = self.rng.getrandbits(16) if junk else 0
+        return self.send(pim.packet(OP_CONFIG, side, instrument, price, quantity, order_count,
                                     SUB_STATUS_READ), spacing)
 
     def invalid(self, sub_opcode, side=0, instrument=0, spacing=4):
@@ -283,7 +293,7 @@ class Run:
                    + [entry[0] + (entry[2] - 1) * entry[3] if len(entry) > 2 else entry[0]
                       for entry in self.expected])
         end = last + END_MARGIN
-        stimulus = sorted(self.stimulus, key=lambda entry: entry[0])
+        stimulus = sorted(enumerate(self.stimulus), key=lambda item: item[1][0])
         lines = sum(2 if len(entry) > 2 else 1 for entry in self.expected)
         assert len(stimulus) + 2 <= STIM_DEPTH and lines + 2 <= EXPECT_DEPTH
 
@@ -296,7 +306,10 @@ class Run:
             handle.write(f"{ruler}// {self.name}.stim.hex\n// Stimulus of the {self.name} run\n"
                          f"{ruler}{header}")
             handle.write(f"{STIM_HEADER:01x}{0:07x}{STIM_MAGIC:024x}\n")
-            for cycle, kind, payload in stimulus:
+            for index, (cycle, kind, payload) in stimulus:
+                for position, _, text in self.labels:
+                    if position == index:
+                        handle.write(f"// {text}\n")
                 handle.write(f"{kind:01x}{cycle:07x}{payload:024x}\n")
             handle.write(f"{STIM_END:01x}{end:07x}{0:024x}\n")
 
@@ -304,7 +317,11 @@ class Run:
             handle.write(f"{ruler}// {self.name}.expect.hex\n"
                          f"// Expected records of the {self.name} run\n{ruler}{header}")
             handle.write(f"{EXPECT_HEADER:08x}{EXPECT_MAGIC:032x}\n")
+            labels = sorted((cycle + LATENCY, text) for _, cycle, text in self.labels
+                            if cycle is not None)
             for entry in self.expected:
+                while labels and labels[0][0] <= entry[0]:
+                    handle.write(f"// {labels.pop(0)[1]}\n")
                 if len(entry) > 2:
                     _, _, count, spacing, steps = entry
                     handle.write(f"{EXPECT_REPEAT:08x}{count:08x}{spacing:08x}{steps:016x}\n")
@@ -312,6 +329,157 @@ class Run:
             handle.write(f"{EXPECT_END:08x}{0:032x}\n")
 
         return end, sum(entry[2] if len(entry) > 2 else 1 for entry in self.expected)
+
+
+# =============================================================================
+# Counterexamples of the Murphi models
+# =============================================================================
+
+# The models write their sequences on instrument 0 with a valid anchor A
+MURPHI_ANCHOR = 0x00400000
+MURPHI_BID    = book_of(0, 0)
+MURPHI_ASK    = book_of(0, 1)
+
+
+def murphi_start(run):
+    """Lets every record out, then resets and writes the anchor of instrument 0."""
+    run.idle(LATENCY + 4)
+    run.reset(4)
+    run.anchor_write(0, MURPHI_ANCHOR)
+
+
+def murphi_write(run, opcode, book, offset, quantity=1, spacing=4):
+    return run.update(opcode, book, offset, quantity=quantity, order_count=quantity,
+                      spacing=spacing)
+
+
+def murphi_delete(run, book, offset):
+    return run.update(OP_DELETE, book, offset, quantity=0, order_count=0)
+
+
+def murphi_clear(run, book):
+    while run.model.books[book]:
+        murphi_delete(run, book, run.model.best(book))
+
+
+def murphi_status(run):
+    return run.status_read(junk=False)
+
+
+def murphi_top(fields, offset, quantity):
+    return (fields["status"] == ACCEPTED and fields["valid"]
+            and fields["price"] == MURPHI_ANCHOR + offset and fields["quantity"] == quantity)
+
+
+def murphi_hand_over(run):
+    """Murphi counterexample 6.1, hand-over of an emptied mid node."""
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 1)
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0400, 2)
+    assert murphi_top(murphi_delete(run, MURPHI_ASK, 0x0000), 0x0400, 2)
+    taken = run.takeovers
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 3)
+    assert run.takeovers == taken + 1
+    murphi_clear(run, MURPHI_ASK)
+
+
+def murphi_stale_root_bitmap(run):
+    """Murphi counterexample 6.2, stale root bitmap."""
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 1)
+    murphi_delete(run, MURPHI_ASK, 0x0000)
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0400, 2)
+    assert murphi_top(murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 3), 0x0000, 3)
+    murphi_write(run, OP_ADD, MURPHI_BID, 0x0000, 4, spacing=8)
+    murphi_status(run)
+    assert run.model.free_mid == 253
+    murphi_clear(run, MURPHI_ASK)
+    murphi_clear(run, MURPHI_BID)
+
+
+def murphi_mid_pointer_bank(run):
+    """Murphi counterexample 6.3, mid pointer bank."""
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 1)
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0100, 2)
+    assert murphi_top(murphi_write(run, OP_CHANGE, MURPHI_ASK, 0x0000, 3), 0x0000, 3)
+    assert murphi_top(murphi_delete(run, MURPHI_ASK, 0x0000), 0x0100, 2)
+    murphi_clear(run, MURPHI_ASK)
+
+
+def murphi_record_slot(run):
+    """Murphi counterexample 6.4, record slot."""
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 1)
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0001, 2)
+    assert murphi_top(murphi_write(run, OP_CHANGE, MURPHI_ASK, 0x0000, 3), 0x0000, 3)
+    assert murphi_top(murphi_delete(run, MURPHI_ASK, 0x0000), 0x0001, 2)
+    murphi_clear(run, MURPHI_ASK)
+
+
+def murphi_free_and_allocation(run, books):
+    """Murphi counterexample 6.5, free and allocation in one cycle, two nodes a pool left."""
+    run.anchors(sorted({book >> 1 for book in books}))
+    run.fill(2, 2, books)
+    murphi_write(run, OP_ADD, MURPHI_BID, 0x0000, 1)
+    murphi_delete(run, MURPHI_BID, 0x0000)
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 2)
+    assert murphi_top(murphi_write(run, OP_ADD, MURPHI_BID, 0x0000, 3), 0x0000, 3)
+    assert run.model.rejected_pool == 0
+    assert (run.model.free_mid, run.model.free_leaf) == (0, 0)
+
+
+def murphi_status_after_removal(run):
+    """Murphi counterexample 6.9, status read beside an emptied mid node."""
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 1)
+    assert not murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 0)["valid"]
+    murphi_status(run)
+    assert (run.model.free_mid, run.model.free_leaf) == (pim.POOL_NODES, pim.POOL_NODES)
+
+
+def murphi_absent_zero_change(run):
+    """Murphi counterexample 6.9, zero-quantity change of an absent level."""
+    fields = murphi_write(run, OP_CHANGE, MURPHI_ASK, 0x0000, 0)
+    assert fields["status"] == ACCEPTED and not fields["valid"] and fields["sequence"] == 1
+
+
+def murphi_new_mid_node(run):
+    """Murphi counterexample 6.6, new mid node read before its first write."""
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 1)
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0100, 2)
+    assert murphi_top(murphi_delete(run, MURPHI_ASK, 0x0000), 0x0100, 2)
+    murphi_clear(run, MURPHI_ASK)
+
+
+def murphi_book_valid(run):
+    """Murphi counterexample 6.7, book-valid set too early."""
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 1)
+    assert murphi_top(murphi_write(run, OP_ADD, MURPHI_ASK, 0x0400, 2), 0x0000, 1)
+    assert murphi_top(murphi_delete(run, MURPHI_ASK, 0x0000), 0x0400, 2)
+    murphi_clear(run, MURPHI_ASK)
+
+
+def murphi_new_leaf(run):
+    """Murphi counterexample 6.8, leaf allocated one frame ahead."""
+    murphi_write(run, OP_ADD, MURPHI_BID, 0x0000, 1)
+    assert not murphi_delete(run, MURPHI_BID, 0x0000)["valid"]
+    assert murphi_top(murphi_write(run, OP_ADD, MURPHI_BID, 0x0000, 2), 0x0000, 2)
+    murphi_clear(run, MURPHI_BID)
+
+
+def murphi_new_leaf_ask(run):
+    """Murphi counterexample 6.8, leaf allocated one frame ahead, ask book."""
+    murphi_write(run, OP_ADD, MURPHI_ASK, 0x0000, 1)
+    assert murphi_top(murphi_write(run, OP_ADD, MURPHI_ASK, 0x0001, 2), 0x0000, 1)
+    assert murphi_top(murphi_delete(run, MURPHI_ASK, 0x0000), 0x0001, 2)
+    murphi_clear(run, MURPHI_ASK)
+
+
+def murphi_case(run, title, sequence, stale_book=None):
+    """Runs one sequence from a reset, over stale node words where a book is given."""
+    run.label(f"Murphi counterexample {title}")
+    murphi_start(run)
+    if stale_book is not None:
+        dirty_nodes(run, stale_book)
+        murphi_start(run)
+    sequence(run)
+    murphi_status(run)
 
 
 # =============================================================================
@@ -490,8 +658,8 @@ def collision_offsets():
 
 
 def build_hazards(folder):
-    run = Run("hazards", "Back-to-back updates to one book, design-review cases DR-1 to DR-3 "
-              "and delete cascades", seed=202)
+    run = Run("hazards", "Back-to-back updates to one book, design-review cases DR-1 to DR-3, "
+              "delete cascades and Murphi counterexamples 6.1 to 6.4", seed=202)
     run.anchors(range(16))
     for book in (2, 3):
         for spacing in (4, 5, 6, 7, 8):
@@ -511,6 +679,12 @@ def build_hazards(folder):
     random_hazards(run, [12, 13], collision_offsets(), 500)
     random_hazards(run, [12, 13, 14], collision_offsets(), 300, spacings=(4, 5))
     run.status_read()
+
+    # Murphi counterexamples
+    murphi_case(run, "6.1, hand-over of an emptied mid node", murphi_hand_over)
+    murphi_case(run, "6.2, stale root bitmap", murphi_stale_root_bitmap)
+    murphi_case(run, "6.3, mid pointer bank", murphi_mid_pointer_bank)
+    murphi_case(run, "6.4, record slot", murphi_record_slot)
     return run.write(folder, [(run.takeovers >= 10, f"{run.takeovers} hand-overs")])
 
 
@@ -520,7 +694,8 @@ def build_hazards(folder):
 
 def build_pools(folder):
     run = Run("pools", "Pool exhaustion, both frame rules of pool timing and the mid-node "
-              "hand-over, design-review case DR-4", seed=303)
+              "hand-over, design-review case DR-4 and Murphi counterexamples 6.5 and 6.9",
+              seed=303)
     run.anchors(range(64))
     model = run.model
 
@@ -660,6 +835,13 @@ def build_pools(folder):
                key(50, 1, 1), key(50, 2, 1), key(51, 0, 0)]
     random_hazards(run, focus, offsets, 600, spacings=(4, 4, 5, 6, 7, 8))
     run.status_read()
+
+    # Murphi counterexamples
+    murphi_case(run, "6.5, free and allocation in one cycle",
+                lambda inner: murphi_free_and_allocation(inner, background))
+    murphi_case(run, "6.9, status read beside an emptied mid node",
+                murphi_status_after_removal)
+    murphi_case(run, "6.9, zero-quantity change of an absent level", murphi_absent_zero_change)
 
     return run.write(folder, [
         (run.takeovers >= 5, f"{run.takeovers} hand-overs"),
@@ -919,12 +1101,18 @@ def reset_traffic(run, books):
 
 
 def build_reset(folder):
-    run = Run("reset", "Resets of minimum length in mid-traffic and packets around them",
-              seed=707, reset_cycles=4)
+    run = Run("reset", "Resets of minimum length in mid-traffic and packets around them, "
+              "Murphi counterexamples 6.6 to 6.8", seed=707, reset_cycles=4)
     run.marker(STIM_IDLE_FILL, IDLE_RANDOM)
 
     # Packet in the first cycle after the first reset
     run.status_read()
+
+    # New mid node over the memory contents of power-up
+    run.label("Murphi counterexample 6.6, new mid node read before its first write, "
+              "at power-up")
+    run.anchor_write(0, MURPHI_ANCHOR)
+    murphi_new_mid_node(run)
     reset_traffic(run, [2, 3, 4])
 
     # Reset at every distance from the last packet
@@ -1004,6 +1192,16 @@ def build_reset(folder):
     run.anchor_write(4, 0x20000)
     stale_pairs(run, 9)
     stale_pairs(run, 8)
+
+    # Murphi counterexamples over node words left by traffic before a reset
+    murphi_case(run, "6.6, new mid node read before its first write, after traffic",
+                murphi_new_mid_node, stale_book=MURPHI_ASK)
+    murphi_case(run, "6.7, book-valid set too early", murphi_book_valid,
+                stale_book=MURPHI_ASK)
+    murphi_case(run, "6.8, leaf allocated one frame ahead", murphi_new_leaf,
+                stale_book=MURPHI_BID)
+    murphi_case(run, "6.8, leaf allocated one frame ahead, ask book", murphi_new_leaf_ask,
+                stale_book=MURPHI_ASK)
     return run.write(folder, [((2, ACCEPTED) in run.statuses, "no status read")])
 
 
