@@ -27,4 +27,6 @@ written by the sign-off command's ``--record`` option in run R05.
         sign-off, several runs                                      column, then 0
    R05  sign-off, PASS            +51.5 ps     0        +15.1 ps    0                 0      3,468 um2 of cells, core
                                                         (FF)                                 46,727 um2
+   R06  sign-off from a clean     +51.5 ps     0        +15.1 ps    0                 0      as R05
+        checkout, PASS                                  (FF)
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

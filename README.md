@@ -34,12 +34,14 @@ typical-only timing view or on their estimated power are estimates.
 | DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
 | Cells | planned about 47,000 (estimate) | 17,618 synthesized, 22,136 placed with taps | sign-off size |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (latest draw) | sign-off mutants |
 
 ## State
 
-The design is signed off: run R05 gave SIGNOFF PASS and every script of the
-project passed. The RTL is frozen at commit 623a0cf (see below).
+The design is signed off: `make signoff` from a clean checkout of commit
+dc9360d (run R06) gave SIGNOFF PASS, every script of the project passed, and the
+figures equal those of run R05. The RTL is frozen at commit 623a0cf (see below).
+Later commits changed only tests, documents and records.
 
 Closed: the specification and review table, both Murphi models, the reference
 model, the RTL at full size with NUM_INSTRUMENTS = 64, the testbench with nine
@@ -51,10 +53,11 @@ Open, and weak points:
 - The plan's size estimate of 47,000 cells does not hold: the design is 17,618
   cells at the top of the NUM_INSTRUMENTS range. The specification gives the
   corrected figure and its reason; nothing was padded.
-- Three mutants of the default draw survive, each unobservable at the ports in
-  functional mode (a scan-mode pin of the clock mux, a register loaded two cycles
-  before its only use, a flag loaded one cycle early from unchanged inputs). The
-  draw of `--seed 3` catches 25 of 30, one short of the bar.
+- Three mutants of the default draw survive (27 of 30 and 20 of 20 caught),
+  each unobservable at the ports in functional mode: a scan-mode pin of the clock
+  mux, a register loaded two cycles before its only use, and a flag loaded one
+  cycle early from unchanged inputs. The draw of `--seed 3` catches 25 of 30, one
+  short of the bar, for the same kinds of reasons.
 - Margins are thin: 51.5 ps of setup at SS, 15.1 ps of hold at FF and 0.44
   points of static drop. SRAM paths and the drop are estimates.
 - The sign-off DRC reads 107 of the die's 532 windows. ASAP7 has no antenna
