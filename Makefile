@@ -24,11 +24,13 @@ include model/model.mk
 .PHONY: help ci signoff-function signoff-early signoff signoff-record lock
 
 help:
-	@echo "make ci        checks of every landing (README, section Test)"
-	@echo "make bench     testbench runs on the RTL"
-	@echo "make flow      synthesis to placement, picture and floorplan check"
-	@echo "make signoff   the whole flow to GDS and the full sign-off run"
-	@echo "make model     Murphi models (outside CI)"
+	@echo "make ci         checks of every landing (README, section Test)"
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make flow       synthesis to placement, picture and floorplan check"
+	@echo "make handoff    GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC"
+	@echo "make own-checks the project's own sign-off scripts on the final layout"
+	@echo "make signoff    the whole flow to GDS, the own scripts and the full sign-off"
+	@echo "make model      Murphi models (outside CI)"
 
 # ==============================================================================
 # Sign-off runs
