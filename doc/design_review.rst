@@ -70,7 +70,40 @@ Testbench runs are named by their plusargs, and model runs by their make target.
                                                                  zero quantity removes.
    =====  ==========  =========================================  ===========================================  ==========================================
 
-2 Recomputed figures
+2 Changes after the review
+==========================
+
+The design as built departs from the reviewed plan in the decode cycle, the
+walker's record read, the cycle of the emptiness and final root bitmap, the leaf
+bitmap forward, the clearing of new pointer words, the allocator's search and
+the frame numbering. These changes went through the same kind of review, on the
+specification and interface documents alone, with every case worked cycle by
+cycle through a model of the frame schedule. Each change held. The review found
+the document faults in the table below, and all four were corrected.
+
+.. table:: Findings on the design as built
+
+   =====  ==========  =========================================  ===========================================  ========================================
+   Id     Severity    Failing case                               Fix                                          Covered by
+   =====  ==========  =========================================  ===========================================  ========================================
+   R3-1   low         The emptiness of a mid node was given as   The specification states once that the       run test=hazards (chained hand-over)
+                      formed in cycle 5 and as decided in        emptiness is formed in cycle 5, registered
+                      cycle 6. Built to the wrong reading, a     and used from cycle 6, and that the pending
+                      chained hand-over (delete, delete of an    bit of the next update never depends on it.
+                      absent level, add, one frame apart) lost
+                      a mid node from the pool.
+   R3-2   low         The budget table gave the decode in cycle  Decode row moved to cycle -1 at 660 ps; a    placement and sign-off timing
+                      a + 1 and had no row for the cycle-5       cycle-5 row added at 585 ps.
+                      emptiness path.
+   R3-3   low         The pool example called the mid pool       The example says that no mid node is free.   interface document
+                      full, which section 3 uses for 256 free
+                      nodes.
+   R3-4   low         The reason given for a taker never being   Reworded: the leaf freed when the node was   pipeline model; run test=pools
+                      rejected was false for a chained taker,    first emptied is still free.
+                      which frees nothing.
+   =====  ==========  =========================================  ===========================================  ========================================
+
+3 Recomputed figures
 ====================
 
 The reviewers also recomputed the following figures and found that they hold:

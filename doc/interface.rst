@@ -337,12 +337,13 @@ passes to the update in frame k + 1, which uses it as its own existing mid node
 (so it needs no new mid node, and any leaf that it needs is a leaf under an
 existing mid node). If that update leaves the node empty, it frees the node
 itself, and the same rule applies again to frame k + 2. Such an update is never
-rejected for no free node, because the update that emptied the mid node freed its
-last leaf in frame k, and a leaf under an existing mid node may come from frame k.
+rejected for no free node, because the leaf freed when the node was first emptied
+is still free (the updates that take the node over allocate nothing meanwhile),
+and a leaf under an existing mid node may come from the frame before.
 
-Example: the mid pool is full. In frame k a delete empties a mid node of book 3,
-and in frame k + 1 an add under another root index of book 5 needs a new mid node.
-The add is rejected with no free node. Had it come in frame k + 2, it would have
+Example: no mid node is free. In frame k a delete empties a mid node of book 3
+and its last leaf, and in frame k + 1 an add under another root index of book 5
+needs a new mid node. The add is rejected with no free node. Had it come in frame k + 2, it would have
 been accepted. Had it been for book 3 under the same root index as the delete, it
 would have taken the emptied mid node over and been accepted.
 

@@ -115,9 +115,9 @@ root bitmap in cycle 5 and registers them, so that the next update takes the
 final root bit from a flip-flop. The descender encodes the root bitmap in cycle 7,
 selects the mid pointer in cycle 8, encodes the mid bitmap and selects the leaf
 pointer in cycle 10, and encodes the leaf bitmap and selects one of the sixteen
-records in cycle 12. Record and price are registered at the end of cycle 13, and
-the output formatter delays them by 3 minus the wait, so every record leaves 20
-cycles after its packet.
+records in cycle 12. Record and price are registered at the end of cycle 13. The
+output formatter holds them for 3 minus the wait and then loads the output
+register, so every record leaves 20 cycles after its packet.
 
 4.2 Hazards
 -----------
@@ -135,7 +135,7 @@ earlier, so a change that an older update has already written is never undone.
    ======  ====================================  =========  ================
    RB      bit r, set while it holds a mid node  1 to 5     1
            under r
-   RB      final bit r                           6          2, and in the new
+   RB      final bit r, from a flip-flop         5          2, and in the new
                                                             root bitmap
    MB      final bit m                           5          3
    MP      pointer field m[3:0] of a new leaf,   3          3
@@ -162,9 +162,10 @@ set bitmap bit.
 
 Each update sets root bit r in its new root bitmap exactly when its mid node is
 not empty after its own change, and mid bit m exactly when its leaf is not empty.
-The update ahead decides its mid node's emptiness in its cycle 6, after the next
-update may have committed to that node in its cycle 1 (a root hit on the pending
-bit). The update ahead then still clears bit r in its own new root bitmap and its
+The update ahead forms its mid node's emptiness in its cycle 5 and registers it,
+so it is used from cycle 6 on, after the next update may have committed to that
+node in its cycle 1 (a root hit on the pending bit). The pending bit that the next
+update sees in its cycle 1 never depends on that emptiness. The update ahead then still clears bit r in its own new root bitmap and its
 own descent, but it does not return the node to the pool. The next update owns
 the node. It sets bit r again if its change leaves the node not empty, and
 otherwise frees the node itself, also when it is rejected. Leaves need no such
@@ -186,8 +187,8 @@ take it and a cycle-1 allocation only from frame k + 2 on. The interface documen
 states this rule by frame number, because it decides the outcome of an insert
 when a pool is exhausted.
 
-Accepted and rejected updates are counted, and sequence numbers assigned, at
-fixed cycles of their frame. A status read samples every counter in cycle 4 of
+Accepted and rejected updates are counted, and sequence numbers assigned, in
+cycle 4 of their own frame, never at decode. A status read samples every counter in cycle 4 of
 its frame, after the previous update's frees and allocations and before the next
 update's, so it sees exactly the earlier packets.
 
@@ -308,14 +309,16 @@ limit of 3%.
 The macros have only a typical timing view, derated by 10% (clock to output
 240 ps, setup 55 ps). At SS a flip-flop's clock to output is about 80 ps (RVT) or
 55 ps (LVT) and a NAND2 about 20 ps. The figures below are estimates for the
-first placement.
+first placement. The decode runs in the last cycle of the wait (cycle -1 of the
+frame), and the cycle-5 path carries about 190 um of wire to channel A.
 
 .. table:: Critical paths
 
    ==============================================  ======  =============
    Path                                            Cycle   Estimate (ps)
    ==============================================  ======  =============
-   anchor select (64 to 1) and 32-bit subtract     a + 1   600
+   anchor select (64 to 1), subtract, range check  -1      660
+   LB read, bit-s forward, leaf and mid emptiness  5       585
    MB read, 64-bit encode, 64-to-1 pointer select  10      950
    LB read, 16-bit encode, 16-to-1 of 64 bits      12      1000
    root encode to RP address                       7       600
