@@ -86,7 +86,7 @@ the document faults in the table below, and all four were corrected.
    =====  ==========  =========================================  ===========================================  ========================================
    Id     Severity    Failing case                               Fix                                          Covered by
    =====  ==========  =========================================  ===========================================  ========================================
-   R3-1   low         The emptiness of a mid node was given as   The specification states once that the       run test=hazards (chained hand-over)
+   R3-1   low         The emptiness of a mid node was given as   The specification states once that the       runs test=hazards and test=pools
                       formed in cycle 5 and as decided in        emptiness is formed in cycle 5, registered
                       cycle 6. Built to the wrong reading, a     and used from cycle 6, and that the pending
                       chained hand-over (delete, delete of an    bit of the next update never depends on it.

@@ -483,6 +483,56 @@ def murphi_case(run, title, sequence, stale_book=None):
 
 
 # =============================================================================
+# Review case R3-1
+# =============================================================================
+
+def pool_counts(fields):
+    """Free mid and leaf nodes of a status record."""
+    return fields["level_sequence"], fields["sequence"]
+
+
+def packet_frame(run):
+    return pim.frame(run.last_packet - run.reset_end)
+
+
+def review_chained_hand_over(run, title, books=()):
+    """Review case R3-1, a mid node handed over by a delete of an absent level."""
+    run.label(f"review case R3-1, chained hand-over of a mid node, {title}")
+    murphi_start(run)
+    if books:
+        run.anchors(sorted({book >> 1 for book in books}))
+        run.fill(4, 4, books)
+        run.align(3)
+    before = pool_counts(murphi_status(run))
+    first_frame = packet_frame(run) + 1
+    taken = run.takeovers
+
+    # Frames counted from the first add, status reads without an opcode
+    steps = [(0, OP_ADD, 0, 1), (2, OP_DELETE, 0, 0), (3, OP_DELETE, 1, 0), (4, OP_ADD, 0, 2),
+             (6, None, 0, 0), (8, None, 0, 0), (9, OP_DELETE, 0, 0), (10, None, 0, 0)]
+    records = {}
+    previous = -1
+    for number, opcode, slot, quantity in steps:
+        spacing = 4 * (number - previous)
+        if opcode is None:
+            records[number] = run.status_read(junk=False, spacing=spacing)
+        else:
+            records[number] = murphi_write(run, opcode, MURPHI_ASK, key(32, 17, slot),
+                                           quantity, spacing=spacing)
+        assert packet_frame(run) == first_frame + number
+        previous = number
+
+    level = key(32, 17, 0)
+    assert murphi_top(records[0], level, 1) and murphi_top(records[4], level, 2)
+    for number in (2, 3, 9):
+        assert records[number]["status"] == ACCEPTED and not records[number]["valid"]
+    assert run.takeovers == taken + 2
+    assert pool_counts(records[6]) == pool_counts(records[8]) == (before[0] - 1, before[1] - 1)
+    assert pool_counts(records[10]) == before and records[10]["order_count"] == 0
+    return before
+
+
+# =============================================================================
 # Sustained workload
 # =============================================================================
 
@@ -659,7 +709,8 @@ def collision_offsets():
 
 def build_hazards(folder):
     run = Run("hazards", "Back-to-back updates to one book, design-review cases DR-1 to DR-3, "
-              "delete cascades and Murphi counterexamples 6.1 to 6.4", seed=202)
+              "delete cascades, Murphi counterexamples 6.1 to 6.4 and review case R3-1",
+              seed=202)
     run.anchors(range(16))
     for book in (2, 3):
         for spacing in (4, 5, 6, 7, 8):
@@ -685,6 +736,7 @@ def build_hazards(folder):
     murphi_case(run, "6.2, stale root bitmap", murphi_stale_root_bitmap)
     murphi_case(run, "6.3, mid pointer bank", murphi_mid_pointer_bank)
     murphi_case(run, "6.4, record slot", murphi_record_slot)
+    assert review_chained_hand_over(run, "full pools") == (pim.POOL_NODES, pim.POOL_NODES)
     return run.write(folder, [(run.takeovers >= 10, f"{run.takeovers} hand-overs")])
 
 
@@ -694,8 +746,8 @@ def build_hazards(folder):
 
 def build_pools(folder):
     run = Run("pools", "Pool exhaustion, both frame rules of pool timing and the mid-node "
-              "hand-over, design-review case DR-4 and Murphi counterexamples 6.5 and 6.9",
-              seed=303)
+              "hand-over, design-review case DR-4, Murphi counterexamples 6.5 and 6.9 and "
+              "review case R3-1", seed=303)
     run.anchors(range(64))
     model = run.model
 
@@ -842,6 +894,7 @@ def build_pools(folder):
     murphi_case(run, "6.9, status read beside an emptied mid node",
                 murphi_status_after_removal)
     murphi_case(run, "6.9, zero-quantity change of an absent level", murphi_absent_zero_change)
+    assert review_chained_hand_over(run, "four mid nodes free", background) == (4, 4)
 
     return run.write(folder, [
         (run.takeovers >= 5, f"{run.takeovers} hand-overs"),
