@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 94000                     # ceiling, twice the planned 47,000
+cells = 36000                     # ceiling, twice the corrected size of about 18,000
 
 [limits]
 ir_drop_pct = 3                   # static drop on each rail
@@ -82,3 +82,12 @@ max    = 24
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# ==============================================================================
+# Outline, fixed at RTL freeze
+# ==============================================================================
+
+[[goal]]
+figure = "die_area_um2"                       # 270.162 x 180.090 um, 3:2 at 52%
+min    = 48653.0
+max    = 48654.0
