@@ -226,10 +226,24 @@ first cycle in which a packet is accepted are given in the interface document.
 The outline is a 3:2 rectangle, wider than tall, at 52% starting utilization
 (standard cells, taps and macros over the core). The 24 macros take 21,061 um2.
 The plan assumed about 7,000 um2 of standard cells and a core near 285 x 190 um.
-With the measured 2,700 um2 of cells, the taps and the scan flops, the floorplan
-script derives a die of 270.108 x 180.090 um and a core of 265.788 x 175.770 um
-(margin 2.16 um), which keeps the 168 um macro columns. The outline is fixed at
-RTL freeze from the frozen netlist.
+The frozen netlist has 3,000 um2 of cells, counted with each flip-flop at the size
+of its scan twin, and the taps take about 240 um2. At 52% these need a core of
+46,730 um2, which as a 3:2 die with a margin of 2.16 um gives the outline below,
+on whole sites and rows. It keeps the 168 um macro columns.
+
+.. table:: Outline
+
+   ======  ====================  ==========
+   Area    Size (um)             Area (um2)
+   ======  ====================  ==========
+   die     270.162 x 180.090     48,653
+   core    265.842 x 175.770     46,727
+   ======  ====================  ==========
+
+The outline is fixed at RTL freeze. The die size and margin are settings of the
+floorplan stage, which reports the utilization that they give (52.0% with its
+tap estimate, 51.9% with the placed taps), so a change of synthesis shows as a
+change of utilization and never moves the outline.
 
 6.2 Macro columns
 -----------------

@@ -87,8 +87,8 @@ tap_area = um(tap_master.getWidth()) * um(tap_master.getHeight())
 # Outline
 # ==============================================================================
 
-utilization = float(env["FP_UTILIZATION"])
-aspect = float(env["FP_ASPECT"])
+die_width = float(env["FP_DIE_WIDTH"])
+die_height = float(env["FP_DIE_HEIGHT"])
 margin = float(env["FP_CORE_MARGIN"])
 tap_distance = float(env["TAP_DISTANCE"])
 
@@ -101,25 +101,16 @@ def floor(value, step):
     return math.floor(value / step + 1e-9) * step
 
 
-def outline(core_area):
-    # Die of width aspect * height whose core, margin inside, has core_area
-    a, m = aspect, margin
-    height = (2 * m * (a + 1) + math.sqrt(4 * m * m * (a + 1) ** 2 - 4 * a * (4 * m * m - core_area))) / (2 * a)
-    core_width = snap(a * height - 2 * m, site_width)
-    core_height = snap(height - 2 * m, row_height)
-    return core_width, core_height
+# The outline is fixed since RTL freeze: the core must hold whole sites and rows
+core_width = die_width - 2 * margin
+core_height = die_height - 2 * margin
+for length, step, what in ((core_width, site_width, "core width"), (core_height, row_height, "core height")):
+    if abs(length - snap(length, step)) > 1e-6:
+        fail(f"{what} {length:.3f} um is not a multiple of {step:.3f} um")
 
-
-# Taps depend on the number of rows, so size once with a guess and once again
-tap_guess = 0.0
-for _ in range(2):
-    core_width, core_height = outline((cell_area + tap_guess + macro_area) / utilization)
-    rows = core_height / row_height
-    tap_guess = rows * (core_width / tap_distance + 2) * tap_area
-
+rows = round(core_height / row_height)
+tap_estimate = rows * (core_width / tap_distance + 2) * tap_area
 core_x0 = core_y0 = margin
-die_width = core_width + 2 * margin
-die_height = core_height + 2 * margin
 core_x1 = core_x0 + core_width
 core_y1 = core_y0 + core_height
 
@@ -306,8 +297,8 @@ with open(os.path.join(report_dir, "floorplan.txt"), "w") as report:
     report.write(f"core           {core_width:.3f} x {core_height:.3f} um, {core_width * core_height:.0f} um2\n")
     report.write(f"cell area      {cell_area:.0f} um2 in {len(cells)} cells\n")
     report.write(f"macro area     {macro_area:.0f} um2 in {len(macros)} macros\n")
-    report.write(f"tap estimate   {tap_guess:.0f} um2\n")
-    report.write(f"utilization    {(cell_area + tap_guess + macro_area) / (core_width * core_height):.3f}\n")
+    report.write(f"tap estimate   {tap_estimate:.0f} um2\n")
+    report.write(f"utilization    {(cell_area + tap_estimate + macro_area) / (core_width * core_height):.3f}\n")
     for key in channel_keys:
         report.write(f"channel        {key:20s} {channel_width[key]:.2f} um\n")
     for column, pins, name in layout:

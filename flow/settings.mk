@@ -60,9 +60,11 @@ export SCAN_TWINS    = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 # Floorplan
 # ==============================================================================
 
-# Standard cells, taps and macros over the core
+# Outline, fixed at RTL freeze. It was derived once from the netlist at 52%
+# utilization and 3:2; the floorplan check holds it to these targets.
+export FP_DIE_WIDTH     = 270.162
+export FP_DIE_HEIGHT    = 180.090
 export FP_UTILIZATION   = 0.52
-# Die width over die height
 export FP_ASPECT        = 1.5
 # Die edge to core, room for the pins
 export FP_CORE_MARGIN   = 2.16
