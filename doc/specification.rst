@@ -309,13 +309,13 @@ by its pitch. The table below gives the grid as built.
    M1, M2   rails       row         follow the standard-cell rows
    M5       0.12        5.4         2.7 over the SRAMs, to reach their M4 pins
    M6       0.544       5.4         10% of the layer for each net
-   M7       0.544       5.4         10% of the layer for each net, feed points
+   M7       0.544       5.0         11% of the layer for each net, feed points
    =======  ==========  ==========  ===============================================
 
-Each rail is fed at 35 points of a 40 um lattice on its own M7 straps. The
-lattices of VDD and VSS share rows and stand 20 um apart. The drop estimate at
-placement and the sign-off drop in run R05 (VDD 2.56%, VSS 2.40%) are within the
-limit of 3%.
+The M7 pitch divides the 40 um feed pitch, so each rail is fed at 35 points of a
+40 um lattice that all lie on the middle of its own M7 straps. The lattices of VDD
+and VSS share rows and stand 17.5 um apart along them. The sign-off drop in run
+R07 (VDD 2.61%, VSS 2.33%) is within the limit of 3%.
 
 7 Budgets
 =========

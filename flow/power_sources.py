@@ -4,10 +4,11 @@
 # ------------------------------------------------------------------------------
 """Run as: openroad -python flow/power_sources.py, with flow/settings.mk exported.
 
-Each supply gets a square lattice of points on the same rows, centred on the
-core. Along a row VDD and VSS alternate half a pitch apart, so that each net
-keeps as many points as the core holds, and every point moves onto the middle
-of the nearest M7 strap of its own net.
+Each supply gets a square lattice of points on the same rows. A net's lattice
+starts on the middle of its M7 strap nearest to a quarter pitch from the core's
+centre, VDD to the west and VSS to the east, and every further point must fall
+on the middle of one of its straps, which holds when the strap pitch divides the
+feed pitch.
 """
 
 import os
@@ -66,13 +67,14 @@ middle_y = (y0 + y1) / 2
 points = {}
 for net, shift in (("VDD", -pitch / 4), ("VSS", pitch / 4)):
     lines = straps(net)
+    anchor = min(lines, key=lambda strap: abs(strap[0] - (middle_x + shift)))[0]
     chosen = []
     for y in lattice(middle_y, y0, y1):
-        for x in lattice(middle_x + shift, x0, x1):
-            near = min((strap for strap in lines if strap[1] <= y <= strap[2]), key=lambda strap: abs(strap[0] - x), default=None)
-            if near is None:
-                sys.exit(f"power_sources: no {net} strap crosses y = {y:.3f}")
-            chosen.append((round(near[0], 3), round(y, 3), near[3]))
+        for x in lattice(anchor, x0, x1):
+            on = [strap for strap in lines if abs(strap[0] - x) < 0.0005 and strap[1] <= y <= strap[2]]
+            if not on:
+                sys.exit(f"power_sources: no {net} strap is centred on the lattice point ({x:.3f}, {y:.3f})")
+            chosen.append((round(x, 3), round(y, 3), on[0][3]))
     points[net] = chosen
 
 target = env["POWER_SOURCES"]

@@ -113,7 +113,9 @@ export TAP_DISTANCE     = 25
 # M1 and M2 rails follow the rows. M5 straps also cross the macros' M4 supply
 # pins; M6 and M7 form the mesh that the M7 feed points drive. M6 and M7 take
 # no strap wider than 0.544 um (the technology's width table), so the mesh is
-# sized by its pitch: 0.544 um in 5.4 um is 10% of each layer for each net.
+# sized by its pitch: 0.544 um in 5.4 um is 10% of M6 for each net. The M7
+# pitch divides the 40 um feed pitch, so that every feed point of a net lies
+# on one of its straps: 0.544 um in 5.0 um is 11% of M7 for each net.
 # Over the SRAMs, M5 comes twice as dense: the sign-off drop with the SRAMs'
 # full power reached 3.2% where the narrow leaf bitmap SRAM had a single M5
 # strap of each net.
@@ -123,7 +125,7 @@ export PG_M5_MACRO_PITCH = 2.7
 export PG_M6_WIDTH       = 0.544
 export PG_M6_PITCH       = 5.4
 export PG_M7_WIDTH       = 0.544
-export PG_M7_PITCH       = 5.4
+export PG_M7_PITCH       = 5.0
 export PG_FEED_PITCH     = 40.0
 export POWER_SOURCES     = $(FLOW_DIR)/power_sources.toml
 export POWER_SOURCES_SIGNOFF = signoff/power_sources.toml
