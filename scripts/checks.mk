@@ -140,11 +140,14 @@ check-utilization: $(CHECK_DEF)
 # Scan shift through every chain
 # ==============================================================================
 
+# The script fills in its own file list and top
+CHECK_SCAN_SIM = $(call GATE_SIM,{files},{top})
+
 check-scan-shift: $(CHECK_NETLIST) $(CHECK_CHAIN_REPORT)
 	@rm -rf $(CHECK_DIR)/scan_shift
 	@python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --top $(DESIGN) --chains $(CHECK_SCAN_CHAINS) \
 	  --cell-models $(CHECK_CELL_MODELS) --macro-models $(CHECK_MACRO_MODELS) --work $(CHECK_DIR)/scan_shift \
-	  $(if $(CHECK_CHAIN_REPORT),--chain-report $(CHECK_CHAIN_REPORT))
+	  --simulator '$(CHECK_SCAN_SIM)' $(if $(CHECK_CHAIN_REPORT),--chain-report $(CHECK_CHAIN_REPORT))
 
 # ==============================================================================
 # Four-state reset check

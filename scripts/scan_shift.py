@@ -8,6 +8,7 @@ import argparse
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 
@@ -261,11 +262,15 @@ endmodule
 
 def run(command, log, timeout):
     with open(log, "w", encoding="utf-8") as out:
+        out.write(" ".join(shlex.quote(word) for word in command) + "\n")
+        out.flush()
         try:
             return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             out.write(f"\ntimed out after {timeout} s\n")
-            return -1
+        except OSError as error:
+            out.write(f"\ncannot start: {error}\n")
+        return -1
 
 
 # ==============================================================================
@@ -282,10 +287,16 @@ def main():
     parser.add_argument("--macro-models", nargs="+", required=True)
     parser.add_argument("--chain-report", help="chain list of the flow; without it the netlist's own chains are expected")
     parser.add_argument("--work", required=True, help="build folder")
+    parser.add_argument("--simulator", required=True,
+                        help="command of the simulator, in which {files} stands for the file list and {top} for the top")
     parser.add_argument("--extra-cycles", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each of build and run")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
     arguments = parser.parse_args()
+
+    if "{files}" not in arguments.simulator or "{top}" not in arguments.simulator:
+        print("scan_shift: no simulator command with {files} and {top} is given", file=sys.stderr)
+        return 2
 
     os.makedirs(arguments.work, exist_ok=True)
     inputs = [f"scan_in[{index}]" for index in range(arguments.chains)]
@@ -326,11 +337,14 @@ def main():
         for index, (listed, traced) in enumerate(zip(expected, chains)):
             if traced is None:
                 continue
-            if listed["flops"] != traced["flops"] or listed["invert"] != traced["invert"]:
+            if listed["flops"] != traced["flops"]:
                 at = next((position for position, pair in enumerate(zip(listed["flops"], traced["flops"]))
                            if pair[0] != pair[1]), min(len(listed["flops"]), len(traced["flops"])))
                 problems.append(f"chain {index}: the netlist differs from the chain report at flop {at} "
                                 f"({len(traced['flops'])} flops traced, {len(listed['flops'])} listed)")
+            elif listed["invert"] != traced["invert"]:
+                problems.append(f"chain {index}: the chain is {'inverted' if traced['invert'] else 'true'} in the netlist "
+                                f"and {'inverted' if listed['invert'] else 'true'} in the chain report")
     expected = [(len(chain["flops"]), chain["invert"]) if chain else None for chain in expected]
 
     flops = sum(1 for cell in netlist.cells.values() if kind_of(cell, SCAN_CELLS))
@@ -366,22 +380,21 @@ def main():
         print(f"scan_shift: no model for {', '.join(missing[:5])}", file=sys.stderr)
         return 2
 
-    binary = os.path.join(arguments.work, "scan_shift.vvp")
-    build_log = os.path.join(arguments.work, "build.log")
-    status = run(["iverilog", "-g2012", "-s", "scan_shift_bench", "-o", binary, bench, cell_file, arguments.netlist]
-                 + arguments.macro_models, build_log, arguments.timeout)
-    if status != 0:
-        print(f"scan_shift: the simulation does not build, see {build_log}", file=sys.stderr)
-        return 2
+    file_list = os.path.join(arguments.work, "files.f")
+    open(file_list, "w", encoding="utf-8").write(
+        "\n".join([bench, cell_file, arguments.netlist] + arguments.macro_models) + "\n")
+    command = [word.replace("{files}", file_list).replace("{top}", "scan_shift_bench")
+               for word in shlex.split(arguments.simulator)]
     run_log = os.path.join(arguments.work, "run.log")
-    status = run(["vvp", "-n", binary], run_log, arguments.timeout)
+    status = run(command, run_log, arguments.timeout)
     samples = {}
     for line in open(run_log, encoding="utf-8"):
         found = re.match(r"^SHIFT (\d+) ([01xz]+)$", line.strip())
         if found:
             samples[int(found.group(1))] = found.group(2)[::-1]
     if status != 0 or len(samples) != cycles:
-        print(f"scan_shift: the simulation ended early ({len(samples)} of {cycles} cycles), see {run_log}", file=sys.stderr)
+        print(f"scan_shift: the simulation failed or ended early ({len(samples)} of {cycles} cycles, exit {status}), "
+              f"see {run_log}", file=sys.stderr)
         return 2
 
     # --------------------------------------------------------------------------
