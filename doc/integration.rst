@@ -40,8 +40,14 @@ The block is a 3:2 rectangle, wider than tall. The update inputs are on the west
 edge and abut the feed decoder. The record outputs are on the east edge, toward
 the decision-tree engine. ``clk`` enters at the middle of the south edge, with
 ``rst_n`` and the test pins beside it. Pins are on M4 on the west and east edges
-and on M5 on the south edge. The block uses M1 to M7 for signals and supplies
-and has no geometry on V7 or above, so M8 and M9 of the chip are free above it.
+and on M5 on the south edge.
+
+The chip has the same seven-metal stack as the block, M1 to M7, with no V7, M8,
+V8 or M9. The block uses every one of these layers for signals or supplies, and
+its LEF abstract obstructs the whole die on each of them. The chip can therefore
+route no wire across the block on any layer. Its signals route around the block
+and end on the pins, and its supplies connect only to the block's M7 straps,
+which the abstract gives as the VDD and VSS pins.
 
 3 Clocks and budgets
 ====================
