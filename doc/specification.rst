@@ -210,7 +210,31 @@ is asynchronous to ``clk``. A clock mux at the root of the tree selects
    ======  ========  ==========================================
 
 Each mode's constraints create only its own clock, so no path crosses between
-clocks. Clock gates (ICG cells with the test enable tied to ``scan_en``) cover
+clocks. The constraints hold four timing exceptions, all of them case analysis
+on the test pins, which the table below names. There is no false path, multicycle
+path or path delay override in either mode. Capture in a scan test (``scan_mode``
+high, ``scan_en`` low, ``scan_clk`` at 10 ns) is not timed as a mode of its own.
+Its paths are the functional ones at eight times the func period, and its tree
+differs from func's only in the mux input. The testbench run ``scan_capture``
+exercises it.
+
+.. table:: Timing exceptions
+
+   ===  =====  ======================  ==================================================
+   No.  Mode   Exception               Reason
+   ===  =====  ======================  ==================================================
+   1    func   scan_mode at 0          the clock mux passes clk, so scan_clk reaches no
+                                       register
+   2    func   scan_en at 0            every scan flop loads D, and the SRAM enables are
+                                       free of the scan enable
+   3    shift  scan_mode at 1          the clock mux passes scan_clk, so clk reaches no
+                                       register
+   4    shift  scan_en at 1            every scan flop loads its shift input, so only the
+                                       chains, the scan ports and the SRAM enables (held
+                                       off) are timed
+   ===  =====  ======================  ==================================================
+
+Clock gates (ICG cells with the test enable tied to ``scan_en``) cover
 the anchor table by instrument, the wide walker words and the output register.
 Every flip-flop is a scan flop without asynchronous reset. Reset is synchronous
 and clears the control state, the valid bits, the book-valid and anchor-valid
