@@ -235,11 +235,11 @@ $(REPORT_DIR)/final_shift_corners.txt: $(FLOW_DIR)/13_final.odb flow/shift_timin
 
 layout: gds shift-timing final-picture
 
-final-picture: $(REPORT_DIR)/13_final.png
+final-picture: $(REPORT_DIR)/13_final.png $(REPORT_DIR)/13_final_grid.png
 
-$(REPORT_DIR)/13_final_small.png: $(REPORT_DIR)/13_final.png ;
+$(REPORT_DIR)/13_final_small.png $(REPORT_DIR)/13_final_grid.png: $(REPORT_DIR)/13_final.png ;
 
-$(REPORT_DIR)/13_final.png: $(FLOW_DIR)/13_final.def flow/picture.tcl
+$(REPORT_DIR)/13_final.png: $(FLOW_DIR)/13_final.def $(POWER_SOURCES) flow/picture.tcl
 	@echo "flow: final picture"
 	@PICTURE_STAGE=13_final $(call LAYOUT_TCL,flow/picture.tcl,$(LOG_DIR)/final_picture.log) > /dev/null || { tail -20 $(LOG_DIR)/final_picture.log; exit 1; }
 
