@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/simulator.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/model_check.mk
 include tests/tests.mk
 include model/model.mk
 
@@ -27,7 +28,8 @@ help:
 	@echo "make ci         checks of every landing (README, section Test)"
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make flow       synthesis to placement, picture and floorplan check"
-	@echo "make handoff    GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC"
+	@echo "make handoff    GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order"
+	@echo "make handoff-update  the committed views in handoff/ from the built ones"
 	@echo "make own-checks the project's own sign-off scripts on the final layout"
 	@echo "make signoff    the whole flow to GDS, the own scripts and the full sign-off"
 	@echo "make model      Murphi models (outside CI)"

@@ -76,7 +76,7 @@ CHECK_RTL_CELLS    = $(CHECK_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 # All checks
 # ==============================================================================
 
-CHECK_TARGETS = check-clock-tree check-layers check-utilization check-scan-shift check-reset
+CHECK_TARGETS = check-clock-tree check-layers check-utilization check-scan-shift check-reset check-timing-models
 
 # Each check runs even when one before it failed; the figures are gathered after
 own-checks:
@@ -86,7 +86,7 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	cat $(CHECK_DIR)/clock_tree/*.txt $(CHECK_DIR)/layers.txt $(CHECK_DIR)/utilization.txt \
-	    $(CHECK_DIR)/scan_shift/report.txt $(CHECK_DIR)/reset/*.figures 2>/dev/null \
+	    $(CHECK_DIR)/scan_shift/report.txt $(CHECK_DIR)/reset/*.figures $(MODEL_CHECK_DIR)/*.txt 2>/dev/null \
 	  | grep '^FIGURE' > $(CHECK_DIR)/figures.txt || true; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS"

@@ -62,3 +62,31 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches hold the scan bit for half a cycle where a chain passes from one clock gate's flops to another's"
+
+# ==============================================================================
+# Hand-off views, committed and rebuilt
+# ==============================================================================
+
+[[rebuilt]]
+committed = "handoff/price_index.lef"
+built     = "build/flow/handoff/price_index.lef"
+
+[[rebuilt]]
+committed = "handoff/price_index_ss.lib"
+built     = "build/flow/handoff/price_index_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/price_index_ff.lib"
+built     = "build/flow/handoff/price_index_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/price_index_func.sdc"
+built     = "build/flow/handoff/price_index_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/price_index_shift.sdc"
+built     = "build/flow/handoff/price_index_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/price_index_pins.csv"
+built     = "build/flow/handoff/price_index_pins.csv"

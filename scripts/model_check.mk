@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------------------
+# model_check.mk
+# Hand-off timing models against the block's timing
+# ------------------------------------------------------------------------------
+# Included by the top Makefile after flow/flow.mk, whose settings it reads.
+# The check runs again on each call, so that no pass outlives its layout.
+
+.PHONY: check-timing-models
+
+# ==============================================================================
+# Views under check
+# ==============================================================================
+
+MODEL_CHECK_DIR      ?= $(CHECK_DIR)/timing_models
+MODEL_CHECK_THREADS   = 4
+MODEL_CHECK_CORNERS   = SS FF
+MODEL_CHECK_NETLIST  ?= $(FLOW_DIR)/13_final.v
+MODEL_CHECK_SPEF     ?= $(FLOW_DIR)/13_final.spef
+MODEL_CHECK_SDC      ?= $(FUNC_SDC)
+MODEL_CHECK_MODEL_SS ?= $(HANDOFF_DIR)/$(DESIGN)_ss.lib
+MODEL_CHECK_MODEL_FF ?= $(HANDOFF_DIR)/$(DESIGN)_ff.lib
+MODEL_CHECK_LIBS_SS   = $(SS_LIBS) $(MACRO_LIBS)
+MODEL_CHECK_LIBS_FF   = $(FF_LIBS) $(MACRO_LIBS)
+
+# ==============================================================================
+# Port budgets of the specification, mode func
+# ==============================================================================
+
+MODEL_CHECK_PERIOD             = 1241.2
+MODEL_CHECK_SETUP_UNCERTAINTY  = 37.0
+MODEL_CHECK_HOLD_UNCERTAINTY   = 8.0
+MODEL_CHECK_INPUTS             = upd_*
+MODEL_CHECK_INPUT_DELAY        = 560.0
+MODEL_CHECK_OUTPUTS            = tob_*
+MODEL_CHECK_OUTPUT_DELAY       = 620.0
+MODEL_CHECK_DRIVER             = BUFx2_ASAP7_75t_R
+MODEL_CHECK_LOAD               = 4.0
+# The model's delay arcs are nominal and take the OCV derate of the design
+# around it, as any cell does. Its setup and hold arcs already hold the
+# block's own derates.
+MODEL_CHECK_OCV                = 0.05
+MODEL_CHECK_CASE_ZERO          = scan_mode scan_en
+
+# ==============================================================================
+# Check
+# ==============================================================================
+
+MODEL_CHECK_STA = sta -no_splash -threads $(MODEL_CHECK_THREADS) -exit
+
+# $(call model_check_run,VIEW,CORNER)
+model_check_run = MODEL_CHECK_VIEW=$(1) MODEL_CHECK_CORNER=$(2) MODEL_CHECK_DESIGN=$(DESIGN) \
+  MODEL_CHECK_WORK=$(MODEL_CHECK_DIR) MODEL_CHECK_LIBS="$(MODEL_CHECK_LIBS_$(2))" \
+  MODEL_CHECK_MODEL=$(MODEL_CHECK_MODEL_$(2)) MODEL_CHECK_NETLIST=$(MODEL_CHECK_NETLIST) \
+  MODEL_CHECK_SPEF=$(MODEL_CHECK_SPEF) MODEL_CHECK_SDC=$(MODEL_CHECK_SDC) \
+  MODEL_CHECK_PERIOD=$(MODEL_CHECK_PERIOD) MODEL_CHECK_SETUP_UNCERTAINTY=$(MODEL_CHECK_SETUP_UNCERTAINTY) \
+  MODEL_CHECK_HOLD_UNCERTAINTY=$(MODEL_CHECK_HOLD_UNCERTAINTY) \
+  MODEL_CHECK_INPUTS="$(MODEL_CHECK_INPUTS)" MODEL_CHECK_INPUT_DELAY=$(MODEL_CHECK_INPUT_DELAY) \
+  MODEL_CHECK_OUTPUTS="$(MODEL_CHECK_OUTPUTS)" MODEL_CHECK_OUTPUT_DELAY=$(MODEL_CHECK_OUTPUT_DELAY) \
+  MODEL_CHECK_DRIVER=$(MODEL_CHECK_DRIVER) MODEL_CHECK_LOAD=$(MODEL_CHECK_LOAD) MODEL_CHECK_OCV=$(MODEL_CHECK_OCV) \
+  MODEL_CHECK_CASE_ZERO="$(MODEL_CHECK_CASE_ZERO)" MODEL_CHECK_REPORT=$(MODEL_CHECK_DIR)/$(2).txt \
+  $(MODEL_CHECK_STA) scripts/model_check.tcl > $(MODEL_CHECK_DIR)/$(1)_$(2).log 2>&1
+
+# $(call model_check_corner,CORNER): the block first, then its model, which
+# reads the block's figures. A corner passes only on its own PASS line, so a
+# session that crashes or stops early fails it.
+model_check_corner = ( $(call model_check_run,block,$(1)) && $(call model_check_run,model,$(1)) ) || true; \
+  sed -n '/^figure /,$$p' $(MODEL_CHECK_DIR)/model_$(1).log 2>/dev/null || true; \
+  grep -q '^timing models $(1): PASS' $(MODEL_CHECK_DIR)/model_$(1).log 2>/dev/null \
+  || { failed="$$failed $(1)"; grep -h '^Error' $(MODEL_CHECK_DIR)/block_$(1).log $(MODEL_CHECK_DIR)/model_$(1).log 2>/dev/null || true; }
+
+check-timing-models: $(MODEL_CHECK_NETLIST) $(MODEL_CHECK_SPEF) $(MODEL_CHECK_MODEL_SS) $(MODEL_CHECK_MODEL_FF)
+	@rm -rf $(MODEL_CHECK_DIR)
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@failed=""; \
+	$(foreach corner,$(MODEL_CHECK_CORNERS),$(call model_check_corner,$(corner));) \
+	if [ -n "$$failed" ]; then echo "timing models FAIL:$$failed"; exit 1; fi; \
+	echo "timing models PASS"
