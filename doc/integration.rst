@@ -7,50 +7,108 @@
 Price-Level Index Engine: Integration Notes
 ==============================================
 
+``price_index`` is a flat hard block on the ASAP7 seven-metal stack (M1 to M7),
+closed at 805.66 MHz. These notes give what the chip needs to place, connect,
+time, power and test it. Every figure names the run that measured it. Figures
+that rest on the SRAM macros' timing or power are estimates, because the macros
+have a typical timing view only (derated by 10% at every corner) and their power
+is the specification's figure.
+
 1 Views
 =======
 
-``make handoff`` builds the views below from the routed database into
-``build/flow/handoff/``. Figures that rest on the SRAM macros' timing are
-estimates, because the macros have a typical view only (derated by 10%).
+The views in the table below come from the routed database. ``make handoff``
+rebuilds all of them into ``build/flow/handoff/``. The small text views are also
+committed in ``handoff/``, and sign-off holds each committed view equal to the
+one it rebuilds. GDS, netlist and parasitics are build outputs only.
 
 .. table:: Hand-off views
 
-   ========================  ====================================================
-   View                      File
-   ========================  ====================================================
-   GDS on the M1-M7 stack    price_index.gds
-   LEF abstract              price_index.lef
-   Liberty, SS and FF        price_index_ss.lib, price_index_ff.lib
-   Netlist                   price_index.v
-   Parasitics                price_index.spef
-   Constraints               price_index.sdc
-   Pin order                 build/flow/price_index_pins.csv
-   ========================  ====================================================
+   ========================  ==============================  ==============================
+   View                      Committed                       Built
+   ========================  ==============================  ==============================
+   GDS on the M1-M7 stack    (not committed)                 price_index.gds
+   LEF abstract              handoff/price_index.lef         price_index.lef
+   Liberty, SS               handoff/price_index_ss.lib      price_index_ss.lib
+   Liberty, FF               handoff/price_index_ff.lib      price_index_ff.lib
+   Constraints, func         handoff/price_index_func.sdc    price_index_func.sdc
+   Constraints, shift        handoff/price_index_shift.sdc   price_index_shift.sdc
+   Pin order                 handoff/price_index_pins.csv    price_index_pins.csv
+   Netlist                   (not committed)                 price_index.v
+   Parasitics                (not committed)                 price_index.spef
+   ========================  ==============================  ==============================
 
-The stack-reduction script ``flow/reduce_stack.py`` derives the technology LEF,
-the RC settings and the KLayout technology of the seven-metal stack from the
-installed ASAP7 platform. It only removes V7, M8, V8 and M9, so the stock DRC
-and LVS decks apply unchanged.
+Each Liberty model is written in a session of its own with one corner loaded, so
+that the fast model never takes the slow clock-to-output. The models come from
+the functional constraints without ``set_driving_cell``, which would otherwise
+be counted into every arc of the clock port. The delay arcs of a model (clock
+to output) are nominal, and the chip applies its 5% OCV to them as to any other
+cell. The setup and hold arcs of the inputs already hold the block's own
+derates, so the block's cell must take no ``-cell_check`` derate in the chip.
+On these terms the models agree with the block's own timing on its parasitics
+within 2.1 ps at SS and 0.5 ps at FF (run R08).
 
-2 Placement in the chip
+2 Technology stack
+==================
+
+The product has no V7, M8, V8 or M9. ``flow/reduce_stack.py`` derives the
+seven-metal views from the installed ASAP7 platform: the technology LEF, the RC
+settings, the routing tracks, the extraction rules and the KLayout technology.
+It only removes the layers V7, M8, V8 and M9 and the vias and via rules on them,
+and writes the list of what it removed beside its output. Nothing is added or
+resized, so the stock DRC and LVS decks apply unchanged. The project's layer
+check finds no shape on a removed layer in the GDS.
+
+3 Placement in the chip
 =======================
 
-The block is a 3:2 rectangle, wider than tall. The update inputs are on the west
-edge and abut the feed decoder. The record outputs are on the east edge, toward
-the decision-tree engine. ``clk`` enters at the middle of the south edge, with
-``rst_n`` and the test pins beside it. Pins are on M4 on the west and east edges
-and on M5 on the south edge.
+The block is a 3:2 rectangle, wider than tall. Its outline is fixed since RTL
+freeze.
 
-The chip has the same seven-metal stack as the block, M1 to M7, with no V7, M8,
-V8 or M9. The block uses every one of these layers for signals or supplies, and
-its LEF abstract obstructs the whole die on each of them. The chip can therefore
-route no wire across the block on any layer. Its signals route around the block
-and end on the pins, and its supplies connect only to the block's M7 straps,
-which the abstract gives as the VDD and VSS pins.
+.. table:: Outline
 
-3 Clocks and budgets
+   ======  ====================  ==========
+   Area    Size (um)             Area (um2)
+   ======  ====================  ==========
+   die     270.162 x 180.090     48,653
+   core    265.842 x 175.770     46,727
+   ======  ====================  ==========
+
+The update inputs are on the west edge and abut the feed decoder. The record
+outputs are on the east edge, toward the decision-tree engine. ``clk`` enters
+at the middle of the south edge, with ``rst_n`` and the test pins beside it.
+Pins are on M4 on the west and east edges and on M5 on the south edge.
+``handoff/price_index_pins.csv`` gives each port's edge, order along the edge
+from the south-west corner, layer and position in um.
+
+The chip has the same seven-metal stack as the block. The block uses every
+layer from M1 to M7 for signals or supplies, and its LEF abstract obstructs the
+whole die on each of them. The chip can therefore route no wire across the
+block on any layer. Its signals route around the block and end on the pins, and
+its supplies connect only to the block's M7 straps, which the abstract gives as
+the VDD and VSS pins.
+
+4 Clocks and budgets
 ====================
+
+``clk`` drives the block's own tree from a clock mux at its root, which selects
+``scan_clk`` when ``scan_mode`` is high. The tree's measured insertion delay and
+skew in run R07 are given in the table below. The chip's tree balances the
+block against the decoder and the decision engine with these figures.
+
+.. table:: Clock tree as measured (run R07)
+
+   ======  ======  ===============  ========
+   Mode    Corner  Insertion (ps)   Skew (ps)
+   ======  ======  ===============  ========
+   func    SS      298.2            38.0
+   func    TT      217.3            28.0
+   func    FF      175.1            25.5
+   shift   SS      300.7            38.0
+   ======  ======  ===============  ========
+
+The limits are 350 ps of insertion and 80 ps of skew. The port budgets below
+are taken from the mean clock arrival at the port registers.
 
 .. table:: Interface timing
 
@@ -63,22 +121,63 @@ which the abstract gives as the VDD and VSS pins.
    scan_*       shift  input 45%, output 50% of the 10 ns scan clock
    ===========  =====  =========================================================
 
-The clock insertion delay inside the block is at most 350 ps and its skew at
-most 80 ps, so the chip's tree can balance the block against the decoder and the
-decision engine. The measured figures are in the README's table of results.
+The inputs are timed with a BUFx2 driver and the outputs with a 4 fF load.
+Setup slack in func mode at SS is +54.2 ps and hold slack at FF is +14.6 ps
+(run R07).
 
-4 Power
+5 Reset
 =======
 
-The grid is fed at M7 points on a 40 um pitch for each of VDD and VSS. The chip
-grid must drop onto these points. The static drop inside the block is held to
-3% of the supply for each rail, and the chip's own drop adds to it.
+``rst_n`` is a synchronous reset, active low, sampled on the rising edge of
+``clk``. It must be held low for at least 4 consecutive cycles. It clears the
+control state, the valid bits, the book-valid and anchor-valid registers, the
+node pools and the counters, and restarts the frame phase. The SRAMs are not
+cleared, and the engine never reports a memory word that was not written since
+the last reset. No packet is accepted while ``rst_n`` is low, and a packet in
+the first cycle in which ``rst_n`` is sampled high is accepted. ``tob_valid`` is
+low from the second cycle of reset until the first record after it. Section 3
+of the interface document, Price-Level Index Engine: Interface, gives the full
+behaviour.
 
-5 Test
+6 Power
+=======
+
+The grid has M1 and M2 rails, M5 straps that also reach the SRAMs' M4 supply
+pins, and M6 and M7 straps. The chip feeds each rail at 35 points of a 40 um
+lattice, all on the middle of that rail's M7 straps. The VDD and VSS lattices
+share rows and stand 17.5 um apart along them. ``signoff/power_sources.toml``
+lists every point (layer, x and y in um), and ``runs/grid.png`` shows them.
+
+The static drop inside the block, with ideal supplies at the feed points and the
+workload's power, is VDD 2.61% and VSS 2.33% of the 0.7 V supply in run R07.
+That is the block's share of the 3% limit. The chip's own drop to the feed
+points adds to it. Of the 144.4 mW of the workload, 139.4 mW is the SRAMs'
+estimated power.
+
+7 Test
 ======
 
 The block has full scan in 8 chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
-shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. The chains are
+shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. In run R07 six
+chains have 582 flops and two have 581 (4,654 in all), with 76 lockup latches
+where a chain passes from one clock gate's flops to another's. The chains are
 stitched by placement, so their order follows each build. The SDFH scan flops of
-ASAP7 have an inverting output, so a chain may invert its data. During shift the
-SRAMs are idle. ``scan_mode`` must be static in each mode.
+ASAP7 have an inverting output, so a chain may invert its data (chains 6 and 7
+do in run R07). During shift the SRAMs are idle.
+
+In shift mode the constraints hold ``scan_mode`` and ``scan_en`` at 1 and time
+``scan_clk`` at 10 ns, with every other input at 45% and every output at 50% of
+that period. ``scan_mode`` must be static in each mode. A scan shift leaves
+every register with chain data, so a reset must follow before functional use.
+
+8 Known limits
+==============
+
+- The SRAM macros have a typical timing view only. Paths through them are timed
+  with a 10% derate at every corner and are estimates.
+- The SRAMs' power is the specification's estimate, so the power and drop figures
+  are estimates.
+- The sign-off DRC reads a sample of 107 of the die's 532 windows.
+- The kit has no antenna rules and no device-level LVS deck. LVS compares the
+  pins of every instance with the database.
+- The LEF abstract obstructs the whole die on M1 to M7, as section 3 says.
