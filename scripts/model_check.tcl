@@ -146,15 +146,21 @@ set clock_early [port_time $clock_port arrival_min_rise]
 # Setup and hold of an input are the times before and after the clock edge at
 # the clk pin that its data must keep, read back from its slacks
 set figures {}
-set inputs [get_ports $input_patterns]
-foreach port $inputs {
+
+# Slacks and arrivals of one port, with its slacks kept among the figures
+proc read_port {port} {
+    global figures
     set name [get_full_name $port]
     set setup_slack [get_property $port slack_max]
     set hold_slack  [get_property $port slack_min]
-    set arrival_late  [worst max $port]
-    set arrival_early [worst min $port]
     dict set figures $name setup_slack $setup_slack
     dict set figures $name hold_slack  $hold_slack
+    return [list $name $setup_slack $hold_slack [worst max $port] [worst min $port]]
+}
+
+set inputs [get_ports $input_patterns]
+foreach port $inputs {
+    lassign [read_port $port] name setup_slack hold_slack arrival_late arrival_early
     dict set figures $name setup [expr {$period - $setup_margin + $clock_early - $arrival_late - $setup_slack}]
     dict set figures $name hold  [expr {$arrival_early - $hold_slack - $clock_late - $hold_margin}]
     lappend input_late  $arrival_late
@@ -164,13 +170,7 @@ foreach port $inputs {
 # Clock to output is taken from the clock edge at the clk pin to the port
 set outputs [get_ports $output_patterns]
 foreach port $outputs {
-    set name [get_full_name $port]
-    set setup_slack [get_property $port slack_max]
-    set hold_slack  [get_property $port slack_min]
-    set arrival_late  [worst max $port]
-    set arrival_early [worst min $port]
-    dict set figures $name setup_slack $setup_slack
-    dict set figures $name hold_slack  $hold_slack
+    lassign [read_port $port] name setup_slack hold_slack arrival_late arrival_early
     dict set figures $name latest   [expr {$arrival_late - $clock_late}]
     dict set figures $name earliest [expr {$arrival_early - $clock_early}]
     lappend output_late  [expr {$arrival_late + $setup_slack}]
