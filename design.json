@@ -40,7 +40,8 @@
       "+test=outcomes",
       "+test=reset",
       "+test=counters",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/interface.rst",

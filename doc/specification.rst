@@ -389,9 +389,15 @@ hazard unit, allocator and descender cycle by cycle. The top-level testbench is
 written from the interface document and checks every record against the
 reference model. Its runs cover a sustained random workload at one packet every
 four cycles, back-to-back updates to one book, delete cascades, pool exhaustion,
-configuration, every arrival phase of a frame and reset in mid-traffic. Each
+configuration, every arrival phase of a frame and reset in mid-traffic, and a
+scan capture in which ``scan_clk`` clocks the design through the clock mux. Each
 finding of the design review has a directed sequence in the testbench and a
-property or run of the pipeline model.
+property or run of the pipeline model. Every mutant of the sign-off draws that
+no test catches has a formal proof from reset that no output or macro pin
+changes (``make formal-mutants``).
+
+The project's own scripts also hold the hand-off timing models to the block's
+flat timing at the update and record ports, at SS and FF.
 
 The block is implemented flat, as one level, so flat timing across a hierarchy
 does not apply: the sign-off times the whole layout at once. The project's own

@@ -18,6 +18,7 @@ module price_index_tb;
   localparam int          MAX_CYCLES        = 1000000;
   localparam int          MAX_REPORTS       = 20;
   localparam int          MAX_ERRORS        = 200;
+  localparam real         SCAN_PERIOD_NS    = 10.0;
 
   localparam logic [3:0]  STIM_END          = 4'd0;
   localparam logic [3:0]  STIM_PACKET       = 4'd1;
@@ -28,6 +29,7 @@ module price_index_tb;
   localparam logic [3:0]  STIM_HEADER       = 4'd6;
   localparam logic [3:0]  STIM_SCAN_CLOCK   = 4'd7;
   localparam logic [3:0]  STIM_REPEAT       = 4'd8;
+  localparam logic [3:0]  STIM_SCAN_CAPTURE = 4'd9;
 
   localparam logic [95:0]  STIM_MAGIC       = 96'h505249434500000000000001;
   localparam logic [31:0]  EXPECT_HEADER    = 32'hFFFFFFFE;
@@ -86,6 +88,7 @@ module price_index_tb;
   int           reports;
   logic         idle_random;
   logic         scan_clock_on;
+  logic         scan_capture;
   logic [63:0]  fill_state;
 
   int           packet_queue [QUEUE_DEPTH];
@@ -144,6 +147,15 @@ module price_index_tb;
              data[114:112]);
     $display("           price %h quantity %h orders %h level sequence %h sequence %h",
              data[111:80], data[79:48], data[47:32], data[31:16], data[15:0]);
+  endtask
+
+  // The core clock need not stop for a scan capture, so clk toggles at its own
+  // period, unrelated to scan_clk, and the clock mux must keep it out.
+  task automatic free_core_clock();
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
   endtask
 
   task automatic fail(input string message);
@@ -312,6 +324,19 @@ module price_index_tb;
           idle_random = entry[0];
         STIM_SCAN_CLOCK:
           scan_clock_on = entry[0];
+        STIM_SCAN_CAPTURE: begin
+          if (cycle != 0)
+            fail("scan capture must be set before the first clock edge");
+          scan_capture = entry[0];
+          scan_mode = entry[0];
+          half_period_ns = (scan_capture ? SCAN_PERIOD_NS : period_ns) / 2.0;
+          if (scan_capture) begin
+            $display("scan capture, scan clock period %0.1f ns", SCAN_PERIOD_NS);
+            fork
+              free_core_clock();
+            join_none
+          end
+        end
         default:
           fail($sformatf("unknown stimulus entry %0d", stim_index));
       endcase
@@ -368,12 +393,14 @@ module price_index_tb;
   // Clocks and run
   // ===========================================================================
 
-  // Some runs toggle the scan clock in functional mode, where it must not be seen
+  // Some runs toggle the scan clock in functional mode, where it must not be
+  // seen. In a scan capture run the main loop drives it instead.
   initial begin
     scan_clk = 1'b0;
     forever begin
-      #5.0;
-      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+      #(SCAN_PERIOD_NS / 2.0);
+      if (!scan_capture)
+        scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
     end
   end
 
@@ -392,6 +419,7 @@ module price_index_tb;
     reports = 0;
     idle_random = 1'b1;
     scan_clock_on = 1'b0;
+    scan_capture = 1'b0;
     fill_state = 64'h9E3779B97F4A7C15;
     queue_head = 0;
     queue_count = 0;
@@ -440,8 +468,15 @@ module price_index_tb;
         if (cycle > 0)
           check_outputs(cycle);
         drive_inputs(cycle);
-        #(half_period_ns) clk = 1'b1;
-        #(half_period_ns) clk = 1'b0;
+
+        // Scan capture takes every edge from scan_clk through the clock mux
+        if (scan_capture) begin
+          #(half_period_ns) scan_clk = 1'b1;
+          #(half_period_ns) scan_clk = 1'b0;
+        end else begin
+          #(half_period_ns) clk = 1'b1;
+          #(half_period_ns) clk = 1'b0;
+        end
 
         // A broken design fails fast, so that long runs stay cheap
         if (errors >= MAX_ERRORS) begin

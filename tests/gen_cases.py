@@ -31,6 +31,7 @@ STIM_IDLE_FILL    = 5
 STIM_HEADER       = 6
 STIM_SCAN_CLOCK   = 7
 STIM_REPEAT       = 8
+STIM_SCAN_CAPTURE = 9
 
 IDLE_ZERO         = 0
 IDLE_RANDOM       = 1
@@ -118,6 +119,10 @@ class Run:
 
     def marker(self, kind, payload=0):
         self.stimulus.append((self.next_cycle(4), kind, payload))
+
+    def reset_marker(self, kind, payload=0):
+        """Places an entry in the first cycle of the last reset, after the reset entry."""
+        self.stimulus.append((self.reset_start, kind, payload))
 
     def send(self, value, spacing=4):
         cycle = self.next_cycle(spacing)
@@ -1339,11 +1344,63 @@ def build_counters(folder):
 
 
 # =============================================================================
+# Scan capture
+# =============================================================================
+
+def build_scan_capture(folder):
+    run = Run("scan_capture", "Packets clocked by the 10 ns scan clock with scan mode high "
+              "and shift enable low", seed=1010, reset_cycles=4)
+    model = run.model
+
+    # Scan mode and the scan clock from before the first reset
+    run.reset_marker(STIM_SCAN_CAPTURE, 1)
+    run.marker(STIM_IDLE_FILL, IDLE_RANDOM)
+    run.status_read()
+    run.anchor_write(5, 0x00123400)
+    run.anchor_write(6, 0xFFFFFF00)
+    run.anchor_read(5, side=1)
+
+    # Levels of both sides over every trie level, one frame apart
+    bid, ask = book_of(5, 0), book_of(5, 1)
+    for offset in (key(3, 10, 4), key(3, 10, 9), key(3, 40, 2), key(60, 1, 1), key(0, 0, 0)):
+        run.add(bid, offset)
+        run.add(ask, offset)
+    run.change(bid, key(60, 1, 1), spacing=5)
+    run.delete(ask, key(0, 0, 0), spacing=6)
+    run.add(book_of(6, 1), 0x0200, spacing=7)
+
+    # Hand-over of an emptied mid node, then rejects
+    run.delete(bid, key(60, 1, 1))
+    run.add(bid, key(60, 7, 7))
+    run.update(OP_ADD, ask, 0, price=model.anchor[5] - 1)
+    run.update(OP_ADD, book_of(7, 0), 0, price=0x00123400)
+    run.invalid(9)
+    run.status_read()
+
+    # Delete cascades, a reset in traffic and a packet just after it
+    run.drain(bid)
+    run.drain(ask, spacing=5)
+    run.status_read()
+    run.add(ask, key(9, 9, 9))
+    run.add(ask, key(9, 9, 10))
+    run.floor = run.last_packet + 2
+    run.reset(4)
+    run.status_read()
+    run.anchor_read(5)
+    return run.write(folder, [
+        ({(0, ACCEPTED), (0, OUT_OF_RANGE), (0, BAD_INSTRUMENT), (2, ACCEPTED)} <= run.statuses,
+         "outcomes missing"),
+        (run.takeovers >= 1, "no hand-over"),
+    ])
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
 BUILDERS = [build_workload, build_hazards, build_pools, build_phases, build_config,
-            build_outcomes, build_reset, build_random_start, build_counters]
+            build_outcomes, build_reset, build_random_start, build_counters,
+            build_scan_capture]
 
 
 def main():

@@ -5,7 +5,8 @@
 
 CASES_DIR       := tests/cases
 CASES_FRESH_DIR := $(BENCH_DIR)/cases
-BENCH_RUNS      := workload hazards pools phases config outcomes reset random_start counters
+BENCH_RUNS      := workload hazards pools phases config outcomes reset random_start counters \
+                   scan_capture
 
 # ==============================================================================
 # Cases
@@ -29,3 +30,9 @@ cases-check:
 
 .PHONY: bench
 bench: $(addprefix bench-run-,$(BENCH_RUNS))
+
+# ==============================================================================
+# Proofs of the surviving mutants
+# ==============================================================================
+
+include tests/formal/formal.mk
