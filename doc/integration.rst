@@ -93,10 +93,10 @@ the VDD and VSS pins.
 
 ``clk`` drives the block's own tree from a clock mux at its root, which selects
 ``scan_clk`` when ``scan_mode`` is high. The tree's measured insertion delay and
-skew in run R07 are given in the table below. The chip's tree balances the
+skew in run R09 are given in the table below. The chip's tree balances the
 block against the decoder and the decision engine with these figures.
 
-.. table:: Clock tree as measured (run R07)
+.. table:: Clock tree as measured (run R09)
 
    ======  ======  ===============  ========
    Mode    Corner  Insertion (ps)   Skew (ps)
@@ -123,7 +123,7 @@ are taken from the mean clock arrival at the port registers.
 
 The inputs are timed with a BUFx2 driver and the outputs with a 4 fF load.
 Setup slack in func mode at SS is +54.2 ps and hold slack at FF is +14.6 ps
-(run R07).
+(run R09).
 
 5 Reset
 =======
@@ -149,7 +149,7 @@ share rows and stand 17.5 um apart along them. ``signoff/power_sources.toml``
 lists every point (layer, x and y in um), and ``runs/grid.png`` shows them.
 
 The static drop inside the block, with ideal supplies at the feed points and the
-workload's power, is VDD 2.61% and VSS 2.33% of the 0.7 V supply in run R07.
+workload's power, is VDD 2.61% and VSS 2.33% of the 0.7 V supply in run R09.
 That is the block's share of the 3% limit. The chip's own drop to the feed
 points adds to it. Of the 144.4 mW of the workload, 139.4 mW is the SRAMs'
 estimated power.
@@ -158,12 +158,12 @@ estimated power.
 ======
 
 The block has full scan in 8 chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
-shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. In run R07 six
+shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. In run R09 six
 chains have 582 flops and two have 581 (4,654 in all), with 76 lockup latches
 where a chain passes from one clock gate's flops to another's. The chains are
 stitched by placement, so their order follows each build. The SDFH scan flops of
 ASAP7 have an inverting output, so a chain may invert its data (chains 6 and 7
-do in run R07). During shift the SRAMs are idle.
+do in run R09). During shift the SRAMs are idle.
 
 In shift mode the constraints hold ``scan_mode`` and ``scan_en`` at 1 and time
 ``scan_clk`` at 10 ns, with every other input at 45% and every output at 50% of

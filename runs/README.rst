@@ -10,8 +10,10 @@ Price-Level Index Engine: Runs
 Every run that decided something has a record beside this file. The table below
 gives the stage each run reached and its main figures. Setup WNS is at SS in
 func mode and hold at the worst corner. layout.png is the final layout as
-flow/picture.tcl draws it (macros and M4), taken from run R05. signoff.csv is
-written by the sign-off command's ``--record`` option in run R05.
+flow/picture.tcl draws it (macros and M4), and grid.png the final power grid
+(M5 to M7 straps of VDD and VSS) with the feed points, VDD as dots and VSS as
+squares, as the same script draws it. Both are taken from run R09. signoff.csv
+is written by the sign-off command's ``--record`` option in run R09.
 
 .. table:: Runs
 
@@ -29,4 +31,11 @@ written by the sign-off command's ``--record`` option in run R05.
                                                         (FF)                                 46,727 um2
    R06  sign-off from a clean     +51.5 ps     0        +15.1 ps    0                 0      as R05
         checkout, PASS                                  (FF)
+   R07  feed points on a 40 um    +54.2 ps     0        +14.6 ps    0                 --     as R05; drop VDD 2.61%,
+        lattice, some checks                            (FF)                                 VSS 2.33%
+   R08  timing models against     --           --       --          --                --     largest difference 2.1 ps
+        the block
+   R09  sign-off from a clean     +54.2 ps     0        +14.6 ps    0                 0      3,482 um2 of cells, core
+        checkout with the lock,                         (FF)                                 46,727 um2
+        PASS
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================
