@@ -38,4 +38,6 @@ is written by the sign-off command's ``--record`` option in run R09.
    R09  sign-off from a clean     +54.2 ps     0        +14.6 ps    0                 0      3,482 um2 of cells, core
         checkout with the lock,                         (FF)                                 46,727 um2
         PASS
+   R10  release 1.0, sign-off     +54.2 ps     0        +14.6 ps    0                 0      as R09
+        and release bars, PASS                          (FF)
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

@@ -36,7 +36,7 @@ typical-only timing view or on their estimated power are estimates.
 | Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um (48,653 um2), core 265.842 x 175.770 um | sign-off goals, placement |
 | Starting utilization | 52% | 51.9% at the floorplan, 53.0% final | flow, own script |
 | DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| Cells | at most 1.5 x 36,000 | 17,609 synthesized (buffers and ties aside), 22,164 placed | sign-off size |
+| Cells | at most 1.5 x 36,000 | 17,618 synthesized (17,609 without buffers and ties), 22,164 placed | sign-off size |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (default draw) | sign-off mutants |
 | Timing models against the block | within 5 ps or 1% | 2.1 ps (SS), 0.5 ps (FF) | own model check |
@@ -44,8 +44,8 @@ typical-only timing view or on their estimated power are estimates.
 ## State
 
 The design is signed off under the limits as they now stand: run R09 gave
-SIGNOFF PASS with the lock check applied, and every script of the project
-passed. The RTL is frozen at commit 623a0cf; later commits changed tests, the
+SIGNOFF PASS with the lock check applied, every script of the project passed,
+and run R10 passed the release bars on commit 3f059b6 (release 1.0). The RTL is frozen at commit 623a0cf; later commits changed tests, the
 flow's power grid and feed points, the hand-off views, documents and records.
 
 Closed: the specification and review table, both Murphi models, the reference
@@ -76,6 +76,29 @@ RTL freeze: the RTL is frozen at commit 623a0cf. From there on an RTL change
 needs a reason from a report, a review or a failing test, written in its commit.
 The outline is fixed: the die and core margin are settings of the floorplan
 stage.
+
+## Release
+
+Release 1.0 is commit 3f059b6, handed to chip integration with the views in
+`handoff/` and those that `make handoff` builds (GDS, netlist, SPEF). On a
+clean checkout of that commit with the locked limits beside it, the runs below
+passed (run records R09 and R10).
+
+| Run | Commit | Command | Verdict |
+|---|---|---|---|
+| R09 | f333f5d | `make signoff`, then `--record` | SIGNOFF PASS, own checks PASS |
+| R10 | 3f059b6 | `make signoff` | SIGNOFF PASS, own checks PASS |
+| R10 | 3f059b6 | `signoff run signoff/price_index.toml --release` | SIGNOFF PASS, nothing open |
+
+Its figures are those of the table above: +54.2 ps of setup at SS, +14.6 ps of
+hold at FF, 298.2 ps of insertion delay and 38.0 ps of skew at SS, drop of
+VDD 2.61% and VSS 2.33%, a die of 270.162 x 180.090 um, 17,618 synthesized
+cells, 100% line and branch coverage, 28 of 30 and 20 of 20 mutants caught,
+and timing models within 2.1 ps of the block. Nothing stays open. The weak
+points listed under State stand for the release: thin margins, estimated SRAM
+timing and power, the DRC window sample, the kit's missing antenna and
+device-level LVS rules, the whole-die obstruction, and models of mode func
+only. Later commits keep the release buildable.
 
 ## Test
 
