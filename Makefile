@@ -61,4 +61,10 @@ signoff-early: $(FLOW_DIR)/6_place.def
 # Continuous integration
 # ==============================================================================
 
-ci: cases-check signoff-function place check-floorplan power-sources-check equiv signoff-early
+CI_STEPS = cases-check signoff-function place check-floorplan power-sources-check equiv signoff-early
+
+.PHONY: ci-steps
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
