@@ -168,9 +168,10 @@ proc scan_reach {net wanted} {
                 return $iterm
             }
             set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match INV* $master]} {
+            # Repair also uses the clock inverters (CKINVDC) on data paths
+            if {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
                 set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} { lappend pending $out [expr {$inverted ^ [string match INV* $master]}] }
+                if {$out ne "NULL"} { lappend pending $out [expr {$inverted ^ ($kind ne "BUF")}] }
             }
         }
         foreach bterm [$net getBTerms] {

@@ -26,7 +26,7 @@ SCAN_CELLS = {"SDFH": ("SI", "QN", True), "SDFL": ("SI", "QN", True)}
 
 # Cells that a chain passes through within one cycle: input, output, inversion
 PASS_CELLS = {"BUF": ("A", "Y", False), "HB": ("A", "Y", False), "INV": ("A", "Y", True),
-              "DLL": ("D", "Q", False), "DHL": ("D", "Q", False)}
+              "CKINVDC": ("A", "Y", True), "DLL": ("D", "Q", False), "DHL": ("D", "Q", False)}
 
 FLAVOUR = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL)$")
 
