@@ -40,6 +40,14 @@ proc load_stage {name} {
     read_db $::flow_dir/$name.odb
 }
 
+# Supply pins of every cell, also of those that later stages add; a database
+# read from DEF needs the rules again
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
 proc save_stage {name} {
     write_db $::flow_dir/$name.odb
     write_def $::flow_dir/$name.def
@@ -276,11 +284,13 @@ proc check_unique_names {} {
     if {[llength $clashes]} { error "[llength $clashes] nets share a name with an instance, such as [lindex $clashes 0]" }
 }
 
-# Every buffer and inverter drives a load
+# Every buffer and inverter drives a load, but for the spares, whose outputs
+# stay open until an ECO uses them
 proc check_loaded_buffers {} {
     set idle {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { lappend idle [$inst getName] }
     }

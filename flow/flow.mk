@@ -13,7 +13,7 @@ REPORT_DIR = $(FLOW_DIR)/reports
 STAMP_DIR  = $(FLOW_DIR)/settings
 COMMON_TCL = flow/common.tcl
 
-.PHONY: flow kit synth floorplan taps grid scan place stitch cts groute route fill eco final gds \
+.PHONY: flow kit synth floorplan taps grid scan place spares stitch cts groute route fill eco final gds \
         shift-timing layout final-picture handoff drop congestion picture check-floorplan \
         power-sources early-def clean-flow
 
@@ -35,7 +35,9 @@ SCAN_SETTINGS      = SCAN_TWINS
 PLACE_SETTINGS     = PLACE_DENSITY PLACE_SEED DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      MIN_CLOCK_LAYER LAYER_ADJUSTMENT MAX_SLVT_SHARE
 DROP_SETTINGS      = PG_FEED_PITCH PG_SUPPLY_VOLTS PG_DROP_LIMIT PG_MACRO_POWER
-STITCH_SETTINGS    = SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER SCAN_BAND SCAN_EN_BUFFER SCAN_EN_FANOUT \
+SPARES_SETTINGS    = SPARE_CELLS SPARE_VT SPARE_FLOP SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_TIED_HIGH \
+                     SPARE_PITCH SPARE_TWO_LINES_OVER SPARE_SMALLEST_AREA FP_MACRO_HALO CLOCK_ROOT_CELL
+STITCH_SETTINGS    = SPARE_FLOP SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER SCAN_BAND SCAN_EN_BUFFER SCAN_EN_FANOUT \
                      PORT_BUFFER_EXCEPT
 CTS_SETTINGS       = DONT_USE ROUTE_LAYER_ADJUSTMENTS CLOCK_ROOT_CELL CTS_BUFFERS CTS_ROOT_BUFFER \
                      CTS_TRUNK_LAYERS CTS_TEST_CLOCK CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
@@ -60,6 +62,7 @@ $(eval $(call stage_stamp,grid,$(GRID_SETTINGS)))
 $(eval $(call stage_stamp,scan,$(SCAN_SETTINGS)))
 $(eval $(call stage_stamp,place,$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,drop,$(DROP_SETTINGS)))
+$(eval $(call stage_stamp,spares,$(SPARES_SETTINGS)))
 $(eval $(call stage_stamp,stitch,$(STITCH_SETTINGS)))
 $(eval $(call stage_stamp,cts,$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,groute,$(GROUTE_SETTINGS)))
@@ -148,12 +151,22 @@ $(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb ;
 early-def: $(FLOW_DIR)/6_place.def
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+spares: $(FLOW_DIR)/6_spares.def
+
+$(FLOW_DIR)/6_spares.def: $(FLOW_DIR)/6_place.def flow/spares.py $(STAMP_DIR)/spares.txt
+	@echo "flow: 6_spares"
+	@$(call LAYOUT_PYTHON,flow/spares.py,$(LOG_DIR)/6_spares.log) > /dev/null || { tail -20 $(LOG_DIR)/6_spares.log; exit 1; }
+
+# ==============================================================================
 # Scan chains by location
 # ==============================================================================
 
 stitch: $(FLOW_DIR)/7_stitch.odb
 
-$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_place.odb flow/scan_stitch.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/stitch.txt
+$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_spares.def flow/scan_stitch.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/stitch.txt
 	@echo "flow: 7_stitch"
 	@$(call ROUTER,flow/scan_stitch.tcl,$(LOG_DIR)/7_stitch.log) > /dev/null || { tail -20 $(LOG_DIR)/7_stitch.log; exit 1; }
 
@@ -235,9 +248,9 @@ $(REPORT_DIR)/final_shift_corners.txt: $(FLOW_DIR)/13_final.odb flow/shift_timin
 
 layout: gds shift-timing final-picture
 
-final-picture: $(REPORT_DIR)/13_final.png $(REPORT_DIR)/13_final_grid.png
+final-picture: $(REPORT_DIR)/13_final.png $(REPORT_DIR)/13_final_grid.png $(REPORT_DIR)/13_final_spares.png
 
-$(REPORT_DIR)/13_final_small.png $(REPORT_DIR)/13_final_grid.png: $(REPORT_DIR)/13_final.png ;
+$(REPORT_DIR)/13_final_small.png $(REPORT_DIR)/13_final_grid.png $(REPORT_DIR)/13_final_spares.png: $(REPORT_DIR)/13_final.png ;
 
 $(REPORT_DIR)/13_final.png: $(FLOW_DIR)/13_final.def $(POWER_SOURCES) flow/picture.tcl
 	@echo "flow: final picture"

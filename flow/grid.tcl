@@ -11,9 +11,7 @@ load_stage 3_taps
 # Supply nets
 # ==============================================================================
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ==============================================================================

@@ -25,7 +25,8 @@ proc picture {file shown {grid 0} {resolution 0.2} {hidden {}}} {
 }
 
 # Placed cells, macros and pins, with the M5 to M7 grid apart; a routed
-# layout with its signal wires, and its grid with the feed points
+# layout with its signal wires, its spare clusters, and its grid with the feed
+# points
 if {$stage eq "6_place"} {
     picture $flow_dir/reports/place.png {M4 M5}
     picture $flow_dir/reports/grid.png {M5 M6 M7} 1
@@ -56,6 +57,20 @@ if {$stage eq "6_place"} {
     set marks {VDD "\u25cf" white 25 VSS "\u25a0" yellow 70}
     set failed [catch {
         gui::show {
+            # Spare clusters over the placed cells
+            set spares 0
+            foreach inst [$block getInsts] {
+                if {[string match spare_* [$inst getName]]} {
+                    gui::highlight_inst [$inst getName] 3
+                    incr spares
+                }
+            }
+            if {!$spares} { error "no spare cells to draw" }
+            add_label -position [list 25 $legend_y] -color magenta -size 14 "\u25a0 spare cells ($spares)"
+            picture $flow_dir/reports/${stage}_spares.png {M4} 0 0.2 {Nets/* Instances/Physical/* Misc/Instances/Names}
+            gui::clear_highlights -1
+            gui::clear_labels
+
             foreach inst [$block getInsts] {
                 if {[[$inst getMaster] isBlock]} { gui::highlight_inst [$inst getName] 0 }
             }
@@ -68,7 +83,7 @@ if {$stage eq "6_place"} {
                 {Nets/* Instances/StdCells/* Instances/Physical/* Misc/Instances/Names {Shape Types/Pins}}
         } false
     } message]
-    if {$failed || ![file exists $flow_dir/reports/${stage}_grid.png]} {
+    if {$failed || ![file exists $flow_dir/reports/${stage}_grid.png] || ![file exists $flow_dir/reports/${stage}_spares.png]} {
         file delete $flow_dir/reports/$stage.png
         error "no grid picture was written: $message"
     }

@@ -5,8 +5,10 @@
 
 source flow/common.tcl
 
+read_kit_lefs
 read_kit_libraries
-load_stage 6_place
+read_def $flow_dir/6_spares.def
+connect_supplies
 read_constraints $::env(FUNC_SDC)
 source $::env(SET_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -71,6 +73,21 @@ proc driver_of {net} {
         if {[$iterm isOutputSignal]} { return $iterm }
     }
     return NULL
+}
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Spare gates and their tie cells are held from here on, now that their inputs
+# are tied. The spare flops stay free, since the tree builder stops at a held
+# sink, and join the chains below like any other flop.
+set held_spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[string match $::env(SPARE_FLOP)_* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr held_spares
 }
 
 # ==============================================================================
@@ -397,6 +414,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts $out [format "domains        %d" [dict size $domains]]
 puts $out [format "lockups        %d" $lockups]
+puts $out [format "held spares    %d" $held_spares]
 puts $out [format "scan_en        %d repair buffers replaced" $removed]
 puts $out [format "port buffers   %d" $port_buffers]
 foreach {name count} $tree_counts { puts $out [format "scan_en level  %-4s %d buffers" $name $count] }

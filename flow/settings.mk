@@ -162,6 +162,27 @@ export PLACE_DENSITY    = 0.50
 export PLACE_SEED       = 1
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Cells of one cluster, of the Vt below; NAND2 inputs are tied high and every
+# other spare input low. The flop is the design's scan flop.
+export SPARE_CELLS          = INVx1:2 NAND2x1:2 NOR2x1:2 AO21x1:1 OA21x2:1 AOI22x1:1 XOR2x1:1 \
+                              BUFx2:3 SDFHx1:1
+export SPARE_VT             = R
+export SPARE_FLOP           = SDFHx1
+export SPARE_TIE_HIGH       = TIEHIx1
+export SPARE_TIE_LOW        = TIELOx1
+export SPARE_TIED_HIGH      = NAND2x1
+# Clusters along each logic area, and two staggered lines where the area is
+# wider than one line can reach across
+export SPARE_PITCH          = 25.0
+export SPARE_TWO_LINES_OVER = 30.0
+# Free areas narrower than this, after the macro halo, hold no cluster
+export SPARE_SMALLEST_AREA  = 4.0
+export SPARE_REACH          = 30.0
+
+# ==============================================================================
 # Scan chains
 # ==============================================================================
 
