@@ -50,3 +50,17 @@ equiv-final: $(FINAL_NETLIST)
 	@echo "equivalence of the final netlist"
 	@bash tools/equiv.sh $(FLOW_DIR)/equiv_final $(FINAL_NETLIST) $(FLOW_DIR)/1_synth/stages $(DESIGN) \
 	  "$(SS_LIBS) $(MACRO_LIBS)" "$(EQUIV_REMOVED_PORTS)" $(RTL_FILES)
+
+# ==============================================================================
+# Versions
+# ==============================================================================
+
+# One line for each role, with the version that the tool reports without its
+# own name. A tool that fails or changes the form of its answer leaves its
+# line out, and the base-layer digest then refuses to run.
+TOOL_VERSIONS = gatesyn --version | sed -n 's/^gatesyn /synthesis /p' \
+                && laypnr --version | sed -n 's/^laypnr /router /p' \
+                && poppy --version | sed -n 's/^poppy /simulator /p' \
+                && eqcheck --version | sed -n 's/^eqcheck /equivalence /p' \
+                && openroad -version | sed -n '1s/^/openroad /p' \
+                && python3 -c 'import klayout; print("klayout", klayout.__version__)'
