@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/simulator.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/digest.mk
 include scripts/model_check.mk
 include tests/tests.mk
 include model/model.mk

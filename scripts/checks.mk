@@ -6,7 +6,7 @@
 # Every check runs again on each call, so that no pass outlives its layout.
 
 .PHONY: own-checks check-clock-tree check-layers check-utilization check-scan-shift \
-        check-reset check-reset-rtl check-reset-netlist
+        check-reset check-reset-rtl check-reset-netlist check-spares check-spares-bad
 
 # ==============================================================================
 # Layout under check
@@ -76,7 +76,8 @@ CHECK_RTL_CELLS    = $(CHECK_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 # All checks
 # ==============================================================================
 
-CHECK_TARGETS = check-clock-tree check-layers check-utilization check-scan-shift check-reset check-timing-models
+CHECK_TARGETS = check-clock-tree check-layers check-utilization check-spares check-scan-shift check-reset \
+                check-timing-models check-base-digest
 
 # Each check runs even when one before it failed; the figures are gathered after
 own-checks:
@@ -85,7 +86,7 @@ own-checks:
 	for check in $(CHECK_TARGETS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
-	cat $(CHECK_DIR)/clock_tree/*.txt $(CHECK_DIR)/layers.txt $(CHECK_DIR)/utilization.txt \
+	cat $(CHECK_DIR)/clock_tree/*.txt $(CHECK_DIR)/layers.txt $(CHECK_DIR)/utilization.txt $(CHECK_DIR)/spares.txt \
 	    $(CHECK_DIR)/scan_shift/report.txt $(CHECK_DIR)/reset/*.figures $(MODEL_CHECK_DIR)/*.txt 2>/dev/null \
 	  | grep '^FIGURE' > $(CHECK_DIR)/figures.txt || true; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
@@ -135,6 +136,33 @@ check-utilization: $(CHECK_DEF)
 	@python3 scripts/check_utilization.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --utilization $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_SLACK) \
 	  --max-slvt $(CHECK_MAX_SLVT_SHARE) --report $(CHECK_DIR)/utilization.txt
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# $(call check_spares_run,DEF,REPORT)
+check_spares_run = python3 scripts/check_spares.py --def $(1) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+  --chains $(CHECK_CHAIN_REPORT) --mix $(SPARE_CELLS) $(SPARE_TIE_HIGH):1 $(SPARE_TIE_LOW):1 \
+  --flop $(SPARE_FLOP) --ties $(SPARE_TIE_HIGH) $(SPARE_TIE_LOW) --clock-root $(CLOCK_ROOT_CELL) \
+  --reach $(SPARE_REACH) --report $(2)
+
+check-spares: $(CHECK_DEF) $(CHECK_CHAIN_REPORT)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/spares.txt
+	@$(call check_spares_run,$(CHECK_DEF),$(CHECK_DIR)/spares.txt)
+
+# The same layout with one cluster renamed out of the spares must fail on reach
+check-spares-bad: $(CHECK_DEF) $(CHECK_CHAIN_REPORT)
+	@mkdir -p $(CHECK_DIR)/spares_bad
+	@sed 's/spare_c07_/moved_c07_/g' $(CHECK_DEF) > $(CHECK_DIR)/spares_bad/layout.def
+	@$(call check_spares_run,$(CHECK_DIR)/spares_bad/layout.def,$(CHECK_DIR)/spares_bad/report.txt) \
+	  && status=0 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^fail  reach' $(CHECK_DIR)/spares_bad/report.txt; then \
+	  echo "spare check failed on reach without cluster spare_c07, as it must"; \
+	else \
+	  echo "spare check did not fail on reach without cluster spare_c07 (exit $$status)"; exit 1; \
+	fi
 
 # ==============================================================================
 # Scan shift through every chain
