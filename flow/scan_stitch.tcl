@@ -33,9 +33,9 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# A port's buffer and the net between it and the pin are held, so that repair
-# neither removes the buffer nor hangs logic on the port beside it
-proc hold_port_buffer {buffer net} {
+# A buffer and its net are held, so that repair neither removes the buffer nor
+# hangs other logic on the net beside it
+proc hold_buffer {buffer net} {
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
 }
@@ -190,7 +190,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
     place_at $buffer [centre [lindex [$net getBTerms] 0]]
-    hold_port_buffer $buffer $net
+    hold_buffer $buffer $net
     set previous $inner
     set previous_flop ""
     set previous_domain ""
@@ -237,7 +237,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$buffer findITerm A] disconnect
     }
     [$buffer findITerm A] connect $previous
-    hold_port_buffer $buffer $net
+    hold_buffer $buffer $net
 }
 
 # Tie cells that held scan_out low until now
@@ -296,6 +296,7 @@ while {[llength $pending]} {
 }
 
 set level 0
+set tree {}
 set tree_counts {}
 while 1 {
     set loads {}
@@ -318,6 +319,7 @@ while 1 {
         set x [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]]
         set y [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]]
         place_at $buffer [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        lappend tree $buffer $net
         incr index
     }
     lappend tree_counts $level $index
@@ -334,8 +336,12 @@ foreach iterm [$enable getITerms] {
 [$root findITerm A] connect $enable
 [$root findITerm Y] connect $net
 place_at $root [centre [lindex [$enable getBTerms] 0]]
-hold_port_buffer $root $enable
+hold_buffer $root $enable
 lappend tree_counts root 1
+
+# scan_en is a constant to the timer in both modes, so repair would take the
+# tree's buffers away and leave long nets with slow edges
+foreach {buffer net} $tree { hold_buffer $buffer $net }
 
 # ==============================================================================
 # Port buffers
@@ -372,7 +378,7 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm Y] connect $net
     }
     place_at $buffer [centre $bterm]
-    hold_port_buffer $buffer $net
+    hold_buffer $buffer $net
     incr port_buffers
 }
 

@@ -193,7 +193,10 @@ export SCAN_PORT_BUFFER   = BUFx4_ASAP7_75t_R
 # Width of the bands of the serpentine order within one clock domain
 export SCAN_BAND          = 5.0
 export SCAN_EN_BUFFER     = BUFx4_ASAP7_75t_R
-export SCAN_EN_FANOUT     = 24
+# The scan_en tree is held against repair, so it is kept small: at 24 loads a
+# buffer its extra cells crowded the macro pin edges past the global route's
+# reserve
+export SCAN_EN_FANOUT     = 40
 # Ports that need no buffer of their own: the clocks feed the clock mux alone
 export PORT_BUFFER_EXCEPT = clk scan_clk
 
