@@ -30,6 +30,14 @@ report_corner_slacks groute_before
 
 global_route -start_incremental
 repair_design
+
+# scan_en is a constant to the timer in both modes, so repair never sees the
+# slew of the logic that it feeds, which sign-off judges. One more pass runs
+# with its case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement
