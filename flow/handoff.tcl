@@ -45,23 +45,34 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     write_sdc -no_timestamp $file
     stamp_view $file "#" "" "constraints of mode $mode from $::env(HANDOFF_MODE_SDC)"
 } else {
-    # Timing model and abstract of one corner. With both corners loaded, the
-    # fast model would take the slow clock-to-output. The constraints have no
-    # driving cell, which the model would otherwise count into every arc of
-    # the clock port.
+    # Timing model of one mode at one corner, and the abstract. With both
+    # corners loaded, the fast model would take the slow clock-to-output. The
+    # constraints have no driving cell, which the model would otherwise count
+    # into every arc of the clock port.
     set corner $::env(HANDOFF_CORNER)
+    set mode $::env(HANDOFF_MODEL_MODE)
     read_kit_libraries $corner
     load_stage 13_final
     set ::clock_tree_built 1
-    read_constraints $::env(HANDOFF_SDC)
+    read_constraints $::env(HANDOFF_MODEL_SDC)
     read_spef $flow_dir/13_final.spef
 
-    set name [string tolower $corner]
-    set file $handoff_dir/${design}_$name.lib
-    write_timing_model -library_name ${design}_$name $file
-    stamp_view $file "/*" "*/" "timing model at $corner"
+    # Held ports that get arcs of their own
+    foreach port $::env(HANDOFF_LIFT_CASE) { unset_case_analysis [get_ports $port] }
 
-    if {$corner eq "SS"} {
+    set name [string tolower $corner]
+    if {$mode eq "func"} {
+        set library ${design}_$name
+        set description "timing model at $corner"
+    } else {
+        set library ${design}_${mode}_$name
+        set description "timing model of mode $mode at $corner"
+    }
+    set file $handoff_dir/$library.lib
+    write_timing_model -library_name $library $file
+    stamp_view $file "/*" "*/" $description
+
+    if {$mode eq "func" && $corner eq "SS"} {
         set file $handoff_dir/$design.lef
         write_abstract_lef -bloat_occupied_layers $file
         stamp_view $file "#" "" "LEF abstract"

@@ -1,14 +1,16 @@
 # ------------------------------------------------------------------------------
 # model_check.tcl
-# Timing model of one corner against flat timing
+# Timing model of one mode and corner against flat timing
 # ------------------------------------------------------------------------------
 
 set view   $::env(MODEL_CHECK_VIEW)
+set mode   $::env(MODEL_CHECK_MODE)
 set corner $::env(MODEL_CHECK_CORNER)
 set design $::env(MODEL_CHECK_DESIGN)
 set work   $::env(MODEL_CHECK_WORK)
-set block_figures $work/block_$corner.txt
+set block_figures $work/block_${mode}_$corner.txt
 
+set clock           $::env(MODEL_CHECK_CLOCK)
 set period          $::env(MODEL_CHECK_PERIOD)
 set setup_margin    $::env(MODEL_CHECK_SETUP_UNCERTAINTY)
 set hold_margin     $::env(MODEL_CHECK_HOLD_UNCERTAINTY)
@@ -36,6 +38,7 @@ if {$view eq "block"} {
     read_spef $::env(MODEL_CHECK_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(MODEL_CHECK_SDC)
+    foreach port $::env(MODEL_CHECK_LIFT_CASE) { unset_case_analysis [get_ports $port] }
 }
 
 # ==============================================================================
@@ -82,36 +85,39 @@ if {$view eq "model"} {
     read_liberty $::env(MODEL_CHECK_MODEL)
     set cells [get_lib_cells -quiet */$design]
     if {[llength $cells] != 1} { error "the model holds no single cell $design" }
-    write_wrapper [lindex $cells 0] $work/${design}_wrapper_$corner.v
-    read_verilog $work/${design}_wrapper_$corner.v
+    write_wrapper [lindex $cells 0] $work/${design}_wrapper_${mode}_$corner.v
+    read_verilog $work/${design}_wrapper_${mode}_$corner.v
     link_design ${design}_wrapper
 
     # The budgets count from the block's mean clock arrival, which is inside
     # the model. Their reference times at each side are taken from the
     # block's session, so that both views see the same external events.
-    if {![file exists $block_figures]} { error "no figures of the block at $corner in $block_figures" }
+    if {![file exists $block_figures]} { error "no figures of the block in mode $mode at $corner in $block_figures" }
     set in [open $block_figures]
     set block [dict create {*}[read $in]]
     close $in
     set late  [dict get $block reference_late]
     set early [dict get $block reference_early]
 
-    set sdc $work/${design}_wrapper_$corner.sdc
+    set sdc $work/${design}_wrapper_${mode}_$corner.sdc
     set out [open $sdc w]
     puts $out "set_units -time ps -capacitance fF"
-    puts $out "create_clock -name clk -period $period \[get_ports clk\]"
-    puts $out "set_clock_uncertainty -setup $setup_margin \[get_clocks clk\]"
-    puts $out "set_clock_uncertainty -hold $hold_margin \[get_clocks clk\]"
-    puts $out "set_propagated_clock \[get_clocks clk\]"
-    foreach port $::env(MODEL_CHECK_CASE_ZERO) { puts $out "set_case_analysis 0 \[get_ports $port\]" }
+    puts $out "create_clock -name $clock -period $period \[get_ports $clock\]"
+    puts $out "set_clock_uncertainty -setup $setup_margin \[get_clocks $clock\]"
+    puts $out "set_clock_uncertainty -hold $hold_margin \[get_clocks $clock\]"
+    puts $out "set_propagated_clock \[get_clocks $clock\]"
+    foreach pair $::env(MODEL_CHECK_CASE) {
+        lassign [split $pair =] port value
+        puts $out "set_case_analysis $value \[get_ports $port\]"
+    }
     puts $out "set_driving_cell -lib_cell $::env(MODEL_CHECK_DRIVER) -pin Y \[all_inputs\]"
     puts $out "set_load $::env(MODEL_CHECK_LOAD) \[all_outputs\]"
     puts $out "set_timing_derate -early [expr {1 - $::env(MODEL_CHECK_OCV)}] -cell_delay -net_delay"
     puts $out "set_timing_derate -late [expr {1 + $::env(MODEL_CHECK_OCV)}] -cell_delay -net_delay"
-    puts $out "set_input_delay -clock clk -max [expr {$input_budget + $late}] \[get_ports {$input_patterns}\]"
-    puts $out "set_input_delay -clock clk -min $early \[get_ports {$input_patterns}\]"
-    puts $out "set_output_delay -clock clk -max [expr {$output_budget - $late}] \[get_ports {$output_patterns}\]"
-    puts $out "set_output_delay -clock clk -min [expr {-$early}] \[get_ports {$output_patterns}\]"
+    puts $out "set_input_delay -clock $clock -max [expr {$input_budget + $late}] \[get_ports {$input_patterns}\]"
+    puts $out "set_input_delay -clock $clock -min $early \[get_ports {$input_patterns}\]"
+    puts $out "set_output_delay -clock $clock -max [expr {$output_budget - $late}] \[get_ports {$output_patterns}\]"
+    puts $out "set_output_delay -clock $clock -min [expr {-$early}] \[get_ports {$output_patterns}\]"
     close $out
     read_sdc $sdc
 }
@@ -139,12 +145,12 @@ proc worst {side port} {
     return [tcl::mathfunc::min [port_time $port arrival_min_rise] [port_time $port arrival_min_fall]]
 }
 
-set clock_port [get_ports clk]
+set clock_port [get_ports $clock]
 set clock_late  [port_time $clock_port arrival_max_rise]
 set clock_early [port_time $clock_port arrival_min_rise]
 
 # Setup and hold of an input are the times before and after the clock edge at
-# the clk pin that its data must keep, read back from its slacks
+# the clock pin that its data must keep, read back from its slacks
 set figures {}
 
 # Slacks and arrivals of one port, with its slacks kept among the figures
@@ -153,6 +159,9 @@ proc read_port {port} {
     set name [get_full_name $port]
     set setup_slack [get_property $port slack_max]
     set hold_slack  [get_property $port slack_min]
+    foreach slack [list $setup_slack $hold_slack] {
+        if {![string is double -strict $slack] || abs($slack) > 1e9} { error "no timed path through $name" }
+    }
     dict set figures $name setup_slack $setup_slack
     dict set figures $name hold_slack  $hold_slack
     return [list $name $setup_slack $hold_slack [worst max $port] [worst min $port]]
@@ -167,7 +176,7 @@ foreach port $inputs {
     lappend input_early $arrival_early
 }
 
-# Clock to output is taken from the clock edge at the clk pin to the port
+# Clock to output is taken from the clock edge at the clock pin to the port
 set outputs [get_ports $output_patterns]
 foreach port $outputs {
     lassign [read_port $port] name setup_slack hold_slack arrival_late arrival_early
@@ -204,7 +213,7 @@ if {$view eq "block"} {
     puts $out [list reference_early $early]
     puts $out [list ports $figures]
     close $out
-    puts [format "block at %s: reference clock arrival %.2f ps late, %.2f ps early" $corner $late $early]
+    puts [format "block in %s at %s: reference clock arrival %.2f ps late, %.2f ps early" $mode $corner $late $early]
     exit 0
 }
 
@@ -221,24 +230,24 @@ proc extreme {figures names item side} {
     tcl::mathfunc::$side {*}[lmap name $names { dict get $figures $name $item }]
 }
 
-set input_names  [lmap port $inputs  { get_full_name $port }]
-set output_names [lmap port $outputs { get_full_name $port }]
-set rows [list \
-    "$input_patterns setup slack"      inputs  setup_slack min \
-    "$input_patterns hold slack"       inputs  hold_slack  min \
-    "$input_patterns setup"            inputs  setup       max \
-    "$input_patterns hold"             inputs  hold        max \
-    "$output_patterns setup slack"     outputs setup_slack min \
-    "$output_patterns hold slack"      outputs hold_slack  min \
-    "$output_patterns clock to output" outputs latest      max \
-    "$output_patterns clock to output" outputs earliest    min]
+# Rows of each group of ports
+set rows {}
+foreach pattern $input_patterns {
+    set names [lmap port [get_ports $pattern] { get_full_name $port }]
+    lappend rows "$pattern setup slack" $names setup_slack min "$pattern hold slack" $names hold_slack min \
+                 "$pattern setup" $names setup max "$pattern hold" $names hold max
+}
+foreach pattern $output_patterns {
+    set names [lmap port [get_ports $pattern] { get_full_name $port }]
+    lappend rows "$pattern setup slack" $names setup_slack min "$pattern hold slack" $names hold_slack min \
+                 "$pattern clock to output" $names latest max "$pattern clock to output" $names earliest min
+}
 
 set lines {}
 set misses 0
 set most 0.0
 lappend lines [format "%-34s %9s %9s %11s %8s" figure block model difference allowed]
-foreach {label group item side} $rows {
-    set names [expr {$group eq "inputs" ? $input_names : $output_names}]
+foreach {label names item side} $rows {
     set suffix [expr {$side eq "min" ? "least" : "most"}]
     set block_value [extreme $block_ports $names $item $side]
     set model_value [extreme $figures $names $item $side]
@@ -267,18 +276,18 @@ foreach {label group item side} $rows {
 
 set report $::env(MODEL_CHECK_REPORT)
 set out [open $report w]
-puts $out "timing model [file tail $::env(MODEL_CHECK_MODEL)] against [file tail $::env(MODEL_CHECK_NETLIST)] with [file tail $::env(MODEL_CHECK_SPEF)] at $corner"
+puts $out "timing model [file tail $::env(MODEL_CHECK_MODEL)] against [file tail $::env(MODEL_CHECK_NETLIST)] with [file tail $::env(MODEL_CHECK_SPEF)] in mode $mode at $corner"
 puts $out [format "budget reference: clock arrival %.1f ps late, %.1f ps early" $late $early]
-puts $out "times in ps, setup and hold of inputs and clock to output from the clock edge at the clk pin"
+puts $out "times in ps, setup and hold of inputs and clock to output from the clock edge at the $clock pin"
 puts $out ""
 foreach line $lines { puts $out $line }
 puts $out ""
-puts $out [format "FIGURE timing_model_difference_%s_ps %.1f" $corner $most]
+puts $out [format "FIGURE timing_model_difference_%s_%s_ps %.1f" $mode $corner $most]
 close $out
 
 foreach line $lines { puts $line }
 if {$misses} {
-    puts "timing models $corner: FAIL, $misses figures differ by more than allowed, see $report"
+    puts "timing models $mode $corner: FAIL, $misses figures differ by more than allowed, see $report"
     exit 1
 }
-puts "timing models $corner: PASS"
+puts "timing models $mode $corner: PASS"

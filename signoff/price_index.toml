@@ -80,6 +80,14 @@ committed = "handoff/price_index_ff.lib"
 built     = "build/flow/handoff/price_index_ff.lib"
 
 [[rebuilt]]
+committed = "handoff/price_index_shift_ss.lib"
+built     = "build/flow/handoff/price_index_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/price_index_shift_ff.lib"
+built     = "build/flow/handoff/price_index_shift_ff.lib"
+
+[[rebuilt]]
 committed = "handoff/price_index_func.sdc"
 built     = "build/flow/handoff/price_index_func.sdc"
 
