@@ -11,7 +11,7 @@ import re
 import sys
 
 import odb
-from openroad import Design, Tech
+from session import open_design, units
 
 env = os.environ
 flow_dir = env["FLOW_DIR"]
@@ -32,24 +32,11 @@ def words(name):
 # Netlist
 # ==============================================================================
 
-tech = Tech()
-tech.readLef(env["TECH_LEF"])
-for lef in words("CELL_LEFS") + words("MACRO_LEFS"):
-    tech.readLef(lef)
-
-design = Design(tech)
+tech, design = open_design()
 design.readVerilog(os.path.join(flow_dir, "1_synth.v"))
 design.link(env["DESIGN"])
 block = design.getBlock()
-dbu = block.getDbUnitsPerMicron()
-
-
-def um(value):
-    return value / dbu
-
-
-def to_dbu(value):
-    return int(round(value * dbu))
+um, to_dbu = units(block)
 
 
 def plain(name):

@@ -108,7 +108,7 @@ $(FLOW_DIR)/1_synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(KIT_FILES) $(S
 
 floorplan: $(FLOW_DIR)/2_floorplan.def
 
-$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/1_synth.v flow/floorplan.py $(KIT_FILES) $(STAMP_DIR)/floorplan.txt
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/1_synth.v flow/floorplan.py flow/session.py $(KIT_FILES) $(STAMP_DIR)/floorplan.txt
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@echo "flow: 2_floorplan"
 	@$(call LAYOUT_PYTHON,flow/floorplan.py,$(LOG_DIR)/2_floorplan.log) > /dev/null || { tail -20 $(LOG_DIR)/2_floorplan.log; exit 1; }
@@ -156,7 +156,7 @@ early-def: $(FLOW_DIR)/6_place.def
 
 spares: $(FLOW_DIR)/6_spares.def
 
-$(FLOW_DIR)/6_spares.def: $(FLOW_DIR)/6_place.def flow/spares.py $(STAMP_DIR)/spares.txt
+$(FLOW_DIR)/6_spares.def: $(FLOW_DIR)/6_place.def flow/spares.py flow/session.py $(STAMP_DIR)/spares.txt
 	@echo "flow: 6_spares"
 	@$(call LAYOUT_PYTHON,flow/spares.py,$(LOG_DIR)/6_spares.log) > /dev/null || { tail -20 $(LOG_DIR)/6_spares.log; exit 1; }
 
@@ -280,7 +280,7 @@ power-sources-check: $(POWER_SOURCES)
 power-sources-update: $(POWER_SOURCES)
 	cp $(POWER_SOURCES) $(POWER_SOURCES_SIGNOFF)
 
-$(POWER_SOURCES): $(FLOW_DIR)/4_grid.odb flow/power_sources.py $(STAMP_DIR)/drop.txt
+$(POWER_SOURCES): $(FLOW_DIR)/4_grid.odb flow/power_sources.py flow/session.py $(STAMP_DIR)/drop.txt
 	@echo "flow: power_sources"
 	@$(call LAYOUT_PYTHON,flow/power_sources.py,$(LOG_DIR)/power_sources.log) > /dev/null || { tail -20 $(LOG_DIR)/power_sources.log; exit 1; }
 

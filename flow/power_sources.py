@@ -14,16 +14,12 @@ feed pitch.
 import os
 import sys
 
-from openroad import Design, Tech
+from session import open_design
 
 env = os.environ
 flow_dir = env["FLOW_DIR"]
 
-tech = Tech()
-tech.readLef(env["TECH_LEF"])
-for lef in env["CELL_LEFS"].split() + env["MACRO_LEFS"].split():
-    tech.readLef(lef)
-design = Design(tech)
+tech, design = open_design()
 design.readDef(os.path.join(flow_dir, "4_grid.def"))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()

@@ -8,7 +8,7 @@ import os
 import sys
 
 import odb
-from openroad import Design, Tech
+from session import open_design, units
 
 env = os.environ
 flow_dir = env["FLOW_DIR"]
@@ -25,23 +25,11 @@ def fail(message):
 # Placed design
 # ==============================================================================
 
-tech = Tech()
-tech.readLef(env["TECH_LEF"])
-for lef in env["CELL_LEFS"].split() + env["MACRO_LEFS"].split():
-    tech.readLef(lef)
-design = Design(tech)
+tech, design = open_design()
 design.readDef(os.path.join(flow_dir, "6_place.def"))
 block = design.getBlock()
 db = tech.getDB()
-dbu = block.getDbUnitsPerMicron()
-
-
-def um(value):
-    return value / dbu
-
-
-def to_dbu(value):
-    return int(round(value * dbu))
+um, to_dbu = units(block)
 
 
 core = block.getCoreArea()
