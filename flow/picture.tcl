@@ -67,7 +67,7 @@ if {$stage eq "6_place"} {
             }
             if {!$spares} { error "no spare cells to draw" }
             add_label -position [list 25 $legend_y] -color magenta -size 14 "\u25a0 spare cells ($spares)"
-            picture $flow_dir/reports/${stage}_spares.png {M4} 0 0.2 {Nets/* Instances/Physical/* Misc/Instances/Names}
+            picture $flow_dir/reports/${stage}_spares.png {M4} 0 0.4 {Nets/* Instances/Physical/* Misc/Instances/Names}
             gui::clear_highlights -1
             gui::clear_labels
 
