@@ -10,6 +10,126 @@ MACRO price_index
   FOREIGN price_index 0 0 ;
   CLASS BLOCK ;
   SIZE 270.162 BY 180.09 ;
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M7 ;
+        RECT  265.388 2.151 265.932 177.939 ;
+        RECT  260.388 2.151 260.932 177.939 ;
+        RECT  255.388 2.151 255.932 177.939 ;
+        RECT  250.388 2.151 250.932 177.939 ;
+        RECT  245.388 2.151 245.932 177.939 ;
+        RECT  240.388 2.151 240.932 177.939 ;
+        RECT  235.388 2.151 235.932 177.939 ;
+        RECT  230.388 2.151 230.932 177.939 ;
+        RECT  225.388 2.151 225.932 177.939 ;
+        RECT  220.388 2.151 220.932 177.939 ;
+        RECT  215.388 2.151 215.932 177.939 ;
+        RECT  210.388 2.151 210.932 177.939 ;
+        RECT  205.388 2.151 205.932 177.939 ;
+        RECT  200.388 2.151 200.932 177.939 ;
+        RECT  195.388 2.151 195.932 177.939 ;
+        RECT  190.388 2.151 190.932 177.939 ;
+        RECT  185.388 2.151 185.932 177.939 ;
+        RECT  180.388 2.151 180.932 177.939 ;
+        RECT  175.388 2.151 175.932 177.939 ;
+        RECT  170.388 2.151 170.932 177.939 ;
+        RECT  165.388 2.151 165.932 177.939 ;
+        RECT  160.388 2.151 160.932 177.939 ;
+        RECT  155.388 2.151 155.932 177.939 ;
+        RECT  150.388 2.151 150.932 177.939 ;
+        RECT  145.388 2.151 145.932 177.939 ;
+        RECT  140.388 2.151 140.932 177.939 ;
+        RECT  135.388 2.151 135.932 177.939 ;
+        RECT  130.388 2.151 130.932 177.939 ;
+        RECT  125.388 2.151 125.932 177.939 ;
+        RECT  120.388 2.151 120.932 177.939 ;
+        RECT  115.388 2.151 115.932 177.939 ;
+        RECT  110.388 2.151 110.932 177.939 ;
+        RECT  105.388 2.151 105.932 177.939 ;
+        RECT  100.388 2.151 100.932 177.939 ;
+        RECT  95.388 2.151 95.932 177.939 ;
+        RECT  90.388 2.151 90.932 177.939 ;
+        RECT  85.388 2.151 85.932 177.939 ;
+        RECT  80.388 2.151 80.932 177.939 ;
+        RECT  75.388 2.151 75.932 177.939 ;
+        RECT  70.388 2.151 70.932 177.939 ;
+        RECT  65.388 2.151 65.932 177.939 ;
+        RECT  60.388 2.151 60.932 177.939 ;
+        RECT  55.388 2.151 55.932 177.939 ;
+        RECT  50.388 2.151 50.932 177.939 ;
+        RECT  45.388 2.151 45.932 177.939 ;
+        RECT  40.388 2.151 40.932 177.939 ;
+        RECT  35.388 2.151 35.932 177.939 ;
+        RECT  30.388 2.151 30.932 177.939 ;
+        RECT  25.388 2.151 25.932 177.939 ;
+        RECT  20.388 2.151 20.932 177.939 ;
+        RECT  15.388 2.151 15.932 177.939 ;
+        RECT  10.388 2.151 10.932 177.939 ;
+        RECT  5.388 2.151 5.932 177.939 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M7 ;
+        RECT  262.888 2.151 263.432 177.939 ;
+        RECT  257.888 2.151 258.432 177.939 ;
+        RECT  252.888 2.151 253.432 177.939 ;
+        RECT  247.888 2.151 248.432 177.939 ;
+        RECT  242.888 2.151 243.432 177.939 ;
+        RECT  237.888 2.151 238.432 177.939 ;
+        RECT  232.888 2.151 233.432 177.939 ;
+        RECT  227.888 2.151 228.432 177.939 ;
+        RECT  222.888 2.151 223.432 177.939 ;
+        RECT  217.888 2.151 218.432 177.939 ;
+        RECT  212.888 2.151 213.432 177.939 ;
+        RECT  207.888 2.151 208.432 177.939 ;
+        RECT  202.888 2.151 203.432 177.939 ;
+        RECT  197.888 2.151 198.432 177.939 ;
+        RECT  192.888 2.151 193.432 177.939 ;
+        RECT  187.888 2.151 188.432 177.939 ;
+        RECT  182.888 2.151 183.432 177.939 ;
+        RECT  177.888 2.151 178.432 177.939 ;
+        RECT  172.888 2.151 173.432 177.939 ;
+        RECT  167.888 2.151 168.432 177.939 ;
+        RECT  162.888 2.151 163.432 177.939 ;
+        RECT  157.888 2.151 158.432 177.939 ;
+        RECT  152.888 2.151 153.432 177.939 ;
+        RECT  147.888 2.151 148.432 177.939 ;
+        RECT  142.888 2.151 143.432 177.939 ;
+        RECT  137.888 2.151 138.432 177.939 ;
+        RECT  132.888 2.151 133.432 177.939 ;
+        RECT  127.888 2.151 128.432 177.939 ;
+        RECT  122.888 2.151 123.432 177.939 ;
+        RECT  117.888 2.151 118.432 177.939 ;
+        RECT  112.888 2.151 113.432 177.939 ;
+        RECT  107.888 2.151 108.432 177.939 ;
+        RECT  102.888 2.151 103.432 177.939 ;
+        RECT  97.888 2.151 98.432 177.939 ;
+        RECT  92.888 2.151 93.432 177.939 ;
+        RECT  87.888 2.151 88.432 177.939 ;
+        RECT  82.888 2.151 83.432 177.939 ;
+        RECT  77.888 2.151 78.432 177.939 ;
+        RECT  72.888 2.151 73.432 177.939 ;
+        RECT  67.888 2.151 68.432 177.939 ;
+        RECT  62.888 2.151 63.432 177.939 ;
+        RECT  57.888 2.151 58.432 177.939 ;
+        RECT  52.888 2.151 53.432 177.939 ;
+        RECT  47.888 2.151 48.432 177.939 ;
+        RECT  42.888 2.151 43.432 177.939 ;
+        RECT  37.888 2.151 38.432 177.939 ;
+        RECT  32.888 2.151 33.432 177.939 ;
+        RECT  27.888 2.151 28.432 177.939 ;
+        RECT  22.888 2.151 23.432 177.939 ;
+        RECT  17.888 2.151 18.432 177.939 ;
+        RECT  12.888 2.151 13.432 177.939 ;
+        RECT  7.888 2.151 8.432 177.939 ;
+        RECT  2.888 2.151 3.432 177.939 ;
+    END
+  END VSS
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -1986,126 +2106,6 @@ MACRO price_index
         RECT  0 9.84 0.084 9.864 ;
     END
   END upd_valid
-  PIN VDD
-    DIRECTION INOUT ;
-    USE POWER ;
-    PORT
-      LAYER M7 ;
-        RECT  265.388 2.151 265.932 177.939 ;
-        RECT  260.388 2.151 260.932 177.939 ;
-        RECT  255.388 2.151 255.932 177.939 ;
-        RECT  250.388 2.151 250.932 177.939 ;
-        RECT  245.388 2.151 245.932 177.939 ;
-        RECT  240.388 2.151 240.932 177.939 ;
-        RECT  235.388 2.151 235.932 177.939 ;
-        RECT  230.388 2.151 230.932 177.939 ;
-        RECT  225.388 2.151 225.932 177.939 ;
-        RECT  220.388 2.151 220.932 177.939 ;
-        RECT  215.388 2.151 215.932 177.939 ;
-        RECT  210.388 2.151 210.932 177.939 ;
-        RECT  205.388 2.151 205.932 177.939 ;
-        RECT  200.388 2.151 200.932 177.939 ;
-        RECT  195.388 2.151 195.932 177.939 ;
-        RECT  190.388 2.151 190.932 177.939 ;
-        RECT  185.388 2.151 185.932 177.939 ;
-        RECT  180.388 2.151 180.932 177.939 ;
-        RECT  175.388 2.151 175.932 177.939 ;
-        RECT  170.388 2.151 170.932 177.939 ;
-        RECT  165.388 2.151 165.932 177.939 ;
-        RECT  160.388 2.151 160.932 177.939 ;
-        RECT  155.388 2.151 155.932 177.939 ;
-        RECT  150.388 2.151 150.932 177.939 ;
-        RECT  145.388 2.151 145.932 177.939 ;
-        RECT  140.388 2.151 140.932 177.939 ;
-        RECT  135.388 2.151 135.932 177.939 ;
-        RECT  130.388 2.151 130.932 177.939 ;
-        RECT  125.388 2.151 125.932 177.939 ;
-        RECT  120.388 2.151 120.932 177.939 ;
-        RECT  115.388 2.151 115.932 177.939 ;
-        RECT  110.388 2.151 110.932 177.939 ;
-        RECT  105.388 2.151 105.932 177.939 ;
-        RECT  100.388 2.151 100.932 177.939 ;
-        RECT  95.388 2.151 95.932 177.939 ;
-        RECT  90.388 2.151 90.932 177.939 ;
-        RECT  85.388 2.151 85.932 177.939 ;
-        RECT  80.388 2.151 80.932 177.939 ;
-        RECT  75.388 2.151 75.932 177.939 ;
-        RECT  70.388 2.151 70.932 177.939 ;
-        RECT  65.388 2.151 65.932 177.939 ;
-        RECT  60.388 2.151 60.932 177.939 ;
-        RECT  55.388 2.151 55.932 177.939 ;
-        RECT  50.388 2.151 50.932 177.939 ;
-        RECT  45.388 2.151 45.932 177.939 ;
-        RECT  40.388 2.151 40.932 177.939 ;
-        RECT  35.388 2.151 35.932 177.939 ;
-        RECT  30.388 2.151 30.932 177.939 ;
-        RECT  25.388 2.151 25.932 177.939 ;
-        RECT  20.388 2.151 20.932 177.939 ;
-        RECT  15.388 2.151 15.932 177.939 ;
-        RECT  10.388 2.151 10.932 177.939 ;
-        RECT  5.388 2.151 5.932 177.939 ;
-    END
-  END VDD
-  PIN VSS
-    DIRECTION INOUT ;
-    USE GROUND ;
-    PORT
-      LAYER M7 ;
-        RECT  262.888 2.151 263.432 177.939 ;
-        RECT  257.888 2.151 258.432 177.939 ;
-        RECT  252.888 2.151 253.432 177.939 ;
-        RECT  247.888 2.151 248.432 177.939 ;
-        RECT  242.888 2.151 243.432 177.939 ;
-        RECT  237.888 2.151 238.432 177.939 ;
-        RECT  232.888 2.151 233.432 177.939 ;
-        RECT  227.888 2.151 228.432 177.939 ;
-        RECT  222.888 2.151 223.432 177.939 ;
-        RECT  217.888 2.151 218.432 177.939 ;
-        RECT  212.888 2.151 213.432 177.939 ;
-        RECT  207.888 2.151 208.432 177.939 ;
-        RECT  202.888 2.151 203.432 177.939 ;
-        RECT  197.888 2.151 198.432 177.939 ;
-        RECT  192.888 2.151 193.432 177.939 ;
-        RECT  187.888 2.151 188.432 177.939 ;
-        RECT  182.888 2.151 183.432 177.939 ;
-        RECT  177.888 2.151 178.432 177.939 ;
-        RECT  172.888 2.151 173.432 177.939 ;
-        RECT  167.888 2.151 168.432 177.939 ;
-        RECT  162.888 2.151 163.432 177.939 ;
-        RECT  157.888 2.151 158.432 177.939 ;
-        RECT  152.888 2.151 153.432 177.939 ;
-        RECT  147.888 2.151 148.432 177.939 ;
-        RECT  142.888 2.151 143.432 177.939 ;
-        RECT  137.888 2.151 138.432 177.939 ;
-        RECT  132.888 2.151 133.432 177.939 ;
-        RECT  127.888 2.151 128.432 177.939 ;
-        RECT  122.888 2.151 123.432 177.939 ;
-        RECT  117.888 2.151 118.432 177.939 ;
-        RECT  112.888 2.151 113.432 177.939 ;
-        RECT  107.888 2.151 108.432 177.939 ;
-        RECT  102.888 2.151 103.432 177.939 ;
-        RECT  97.888 2.151 98.432 177.939 ;
-        RECT  92.888 2.151 93.432 177.939 ;
-        RECT  87.888 2.151 88.432 177.939 ;
-        RECT  82.888 2.151 83.432 177.939 ;
-        RECT  77.888 2.151 78.432 177.939 ;
-        RECT  72.888 2.151 73.432 177.939 ;
-        RECT  67.888 2.151 68.432 177.939 ;
-        RECT  62.888 2.151 63.432 177.939 ;
-        RECT  57.888 2.151 58.432 177.939 ;
-        RECT  52.888 2.151 53.432 177.939 ;
-        RECT  47.888 2.151 48.432 177.939 ;
-        RECT  42.888 2.151 43.432 177.939 ;
-        RECT  37.888 2.151 38.432 177.939 ;
-        RECT  32.888 2.151 33.432 177.939 ;
-        RECT  27.888 2.151 28.432 177.939 ;
-        RECT  22.888 2.151 23.432 177.939 ;
-        RECT  17.888 2.151 18.432 177.939 ;
-        RECT  12.888 2.151 13.432 177.939 ;
-        RECT  7.888 2.151 8.432 177.939 ;
-        RECT  2.888 2.151 3.432 177.939 ;
-    END
-  END VSS
   OBS
     LAYER LVTN ;
      RECT  0 0 270.162 180.09 ;
