@@ -103,7 +103,52 @@ the document faults in the table below, and all four were corrected.
                       which frees nothing.
    =====  ==========  =========================================  ===========================================  ========================================
 
-3 Recomputed figures
+3 Review of the spare-cell change
+=================================
+
+The spare cells of release 1.1 (specification, section 6.5) changed the plan
+after release 1.0, so the change went through the same review, on the
+requirements and the whole plan. Its findings are in the table below. SC-3 and
+SC-5 concern the use of the spares by a later ECO. The mix meets them in
+release 1.1, and the first ECO's own sign-off judges them.
+
+.. table:: Findings on the spare cells
+
+   =====  ==========  =========================================  ===========================================  ========================================
+   Id     Severity    Failing case                               Fix                                          Covered by
+   =====  ==========  =========================================  ===========================================  ========================================
+   SC-1   serious     One line of clusters on a 25 um pitch      Two staggered lines in that channel,         check-spares (reach of every logic
+                      down the 40.7 um channel leaf2:leaf3       clusters in the south strip and in the       cell, count and mix) in make signoff,
+                      leaves a cell at a column edge 32.9 um     open area under the root column: 50          runs R11 and R14; check-spares-bad
+                      from a cluster, over the 30 um reach.      clusters.                                    fails on a layout without one cluster
+                      Logic in the south strip is about 38 um
+                      from any channel cluster.
+   SC-2   serious     A rebuild by other tools or another kit    The release records the tool versions, kit   check-base-digest in make signoff,
+                      places cells elsewhere, the ECO's          file hashes and a digest of every placed     run R14; check-base-digest-moved
+                      base-layer comparison passes against it,   instance; a rebuilt base that differs        fails on one cell moved by one site
+                      and the metal masks fit no wafer of the    fails before any ECO edit.
+                      release.
+   SC-3   serious     An ECO flop into a REC bank's write        Three BUFx2 a cluster as delay; an ECO path  mix held by check-spares; hold of the
+                      enable through one spare gate misses       into a macro pin joins ahead of the          first ECO's own sign-off at SS and FF
+                      hold at FF by about 15 ps before skew.     existing hold buffers.                       (release 1.2, not yet run)
+   SC-4   serious     A spare register with scan enable and      The spare flop is a sink of the nearest      check-scan-shift through 8 chains of
+                      scan input tied is on no chain, so full    ungated leaf and is stitched into the        588 flops, run R11; check-spares
+                      scan is lost while the shift check still   nearest chain with D tied low.               (every spare flop on a chain and on
+                      passes.                                                                                 the ungated clock)
+   SC-5   serious     An ECO register with an enable has no      The flop holds its value through a           mix held by check-spares; equivalence
+                      clock gate in the database, and the mix    recirculation mux on D (AOI22 and INV)       of the first ECO's own sign-off
+                      has no ICG.                                from an ungated leaf.                        (release 1.2, not yet run)
+   SC-6   minor       The cluster count was wrong, XOR2xp5 is    XOR2x1; inputs tied before dont_touch,       specification, section 6.5;
+                      a don't-use cell, odb refuses to rewire    spare flops left free, an ECO clears         check-spares in make signoff
+                      a dont_touch instance, and the CI          dont_touch only on the spares it uses;
+                      placement check runs before spares exist.  reach and count measured on the final
+                                                                 layout.
+   =====  ==========  =========================================  ===========================================  ========================================
+
+The corrected count of SC-6 (17 cells a cluster) is itself off by one: the
+plan's table adds up to 16 cells, which the specification uses.
+
+4 Recomputed figures
 ====================
 
 The reviewers also recomputed the following figures and found that they hold:

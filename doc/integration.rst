@@ -24,29 +24,44 @@ one it rebuilds. GDS, netlist and parasitics are build outputs only.
 
 .. table:: Hand-off views
 
-   ========================  ==============================  ==============================
-   View                      Committed                       Built
-   ========================  ==============================  ==============================
-   GDS on the M1-M7 stack    (not committed)                 price_index.gds
-   LEF abstract              handoff/price_index.lef         price_index.lef
-   Liberty, SS               handoff/price_index_ss.lib      price_index_ss.lib
-   Liberty, FF               handoff/price_index_ff.lib      price_index_ff.lib
-   Constraints, func         handoff/price_index_func.sdc    price_index_func.sdc
-   Constraints, shift        handoff/price_index_shift.sdc   price_index_shift.sdc
-   Pin order                 handoff/price_index_pins.csv    price_index_pins.csv
-   Netlist                   (not committed)                 price_index.v
-   Parasitics                (not committed)                 price_index.spef
-   ========================  ==============================  ==============================
+   ========================  =================================  ==============================
+   View                      Committed                          Built
+   ========================  =================================  ==============================
+   GDS on the M1-M7 stack    (not committed)                    price_index.gds
+   LEF abstract              handoff/price_index.lef            price_index.lef
+   Liberty, func, SS         handoff/price_index_ss.lib         price_index_ss.lib
+   Liberty, func, FF         handoff/price_index_ff.lib         price_index_ff.lib
+   Liberty, shift, SS        handoff/price_index_shift_ss.lib   price_index_shift_ss.lib
+   Liberty, shift, FF        handoff/price_index_shift_ff.lib   price_index_shift_ff.lib
+   Constraints, func         handoff/price_index_func.sdc       price_index_func.sdc
+   Constraints, shift        handoff/price_index_shift.sdc      price_index_shift.sdc
+   Pin order                 handoff/price_index_pins.csv       price_index_pins.csv
+   Netlist                   (not committed)                    price_index.v
+   Parasitics                (not committed)                    price_index.spef
+   ========================  =================================  ==============================
 
-Each Liberty model is written in a session of its own with one corner loaded, so
-that the fast model never takes the slow clock-to-output. The models come from
-the functional constraints without ``set_driving_cell``, which would otherwise
-be counted into every arc of the clock port. The delay arcs of a model (clock
-to output) are nominal, and the chip applies its 5% OCV to them as to any other
-cell. The setup and hold arcs of the inputs already hold the block's own
-derates, so the block's cell must take no ``-cell_check`` derate in the chip.
-On these terms the models agree with the block's own timing on its parasitics
-within 2.1 ps at SS and 0.5 ps at FF (run R08).
+Each Liberty model is written in a session of its own with one mode and one
+corner loaded, so that the fast model never takes the slow clock-to-output. The
+models come from the constraints of their mode without ``set_driving_cell``,
+which would otherwise be counted into every arc of the clock port. The delay
+arcs of a model (clock to output) are nominal, and the chip applies its 5% OCV
+to them as to any other cell. The setup and hold arcs of the inputs already hold
+the block's own derates, so the block's cell must take no ``-cell_check``
+derate in the chip. On these terms the models of release 1.1 agree with the
+block's own timing on its parasitics within 2.0 ps at SS and 0.5 ps at FF in
+func, and within 2.1 ps at SS and 0.5 ps at FF in shift (run R14).
+
+The func and shift models of a corner hold the same cell, so the chip's timing
+of mode func reads the func models and its timing of scan shift reads the shift
+models in their place. In the shift models every arc starts at the ``scan_clk``
+pin. ``scan_mode`` has no arc in either model and is held by the case analysis
+of each mode's constraints. ``scan_en`` keeps setup and hold arcs against
+``scan_clk`` in the shift models, which the shift constraints switch off by
+holding it at 1. The chip uses them where it times its scan enable against
+``scan_clk``, as at the change from shift to capture. With a BUFx2 driver at SS,
+``scan_en`` must settle 1.32 ns ahead of the ``scan_clk`` edge at the pin, and
+its hold requirement is negative (-14 ps) (run R14). Section 3 of Price-Level Index Engine:
+Hand-off Views gives how each test pin is treated in each model.
 
 2 Technology stack
 ==================
@@ -93,18 +108,18 @@ the VDD and VSS pins.
 
 ``clk`` drives the block's own tree from a clock mux at its root, which selects
 ``scan_clk`` when ``scan_mode`` is high. The tree's measured insertion delay and
-skew in run R09 are given in the table below. The chip's tree balances the
+skew in run R14 are given in the table below. The chip's tree balances the
 block against the decoder and the decision engine with these figures.
 
-.. table:: Clock tree as measured (run R09)
+.. table:: Clock tree as measured (run R14)
 
    ======  ======  ===============  ========
    Mode    Corner  Insertion (ps)   Skew (ps)
    ======  ======  ===============  ========
-   func    SS      298.2            38.0
-   func    TT      217.3            28.0
-   func    FF      175.1            25.5
-   shift   SS      300.7            38.0
+   func    SS      288.3            34.9
+   func    TT      212.6            24.2
+   func    FF      170.8            21.7
+   shift   SS      287.3            34.9
    ======  ======  ===============  ========
 
 The limits are 350 ps of insertion and 80 ps of skew. The port budgets below
@@ -122,8 +137,8 @@ are taken from the mean clock arrival at the port registers.
    ===========  =====  =========================================================
 
 The inputs are timed with a BUFx2 driver and the outputs with a 4 fF load.
-Setup slack in func mode at SS is +54.2 ps and hold slack at FF is +14.6 ps
-(run R09).
+Setup slack in func mode at SS is +80.5 ps and hold slack at FF is +12.6 ps
+(run R14).
 
 5 Reset
 =======
@@ -149,28 +164,60 @@ share rows and stand 17.5 um apart along them. ``signoff/power_sources.toml``
 lists every point (layer, x and y in um), and ``runs/grid.png`` shows them.
 
 The static drop inside the block, with ideal supplies at the feed points and the
-workload's power, is VDD 2.61% and VSS 2.33% of the 0.7 V supply in run R09.
+workload's power, is VDD 2.61% and VSS 2.33% of the 0.7 V supply in run R14.
 That is the block's share of the 3% limit. The chip's own drop to the feed
-points adds to it. Of the 144.4 mW of the workload, 139.4 mW is the SRAMs'
+points adds to it. Of the 144.7 mW of the workload, 139.4 mW is the SRAMs'
 estimated power.
 
 7 Test
 ======
 
 The block has full scan in 8 chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
-shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. In run R09 six
-chains have 582 flops and two have 581 (4,654 in all), with 76 lockup latches
-where a chain passes from one clock gate's flops to another's. The chains are
-stitched by placement, so their order follows each build. The SDFH scan flops of
-ASAP7 have an inverting output, so a chain may invert its data (chains 6 and 7
-do in run R09). During shift the SRAMs are idle.
+shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. In run R14 each
+chain has 588 flops (4,704 in all, 50 of them spare flops), with 77 lockup
+latches where a chain passes from one clock gate's flops to another's. The
+chains are stitched by placement, so their order follows each build. The SDFH
+scan flops of ASAP7 have an inverting output, so a chain may invert its data
+(none does in run R14). During shift the SRAMs are idle. The scan enable
+reaches the flops through a held tree of 133 buffers, at most 40 loads each.
 
 In shift mode the constraints hold ``scan_mode`` and ``scan_en`` at 1 and time
 ``scan_clk`` at 10 ns, with every other input at 45% and every output at 50% of
 that period. ``scan_mode`` must be static in each mode. A scan shift leaves
 every register with chain data, so a reset must follow before functional use.
 
-8 Known limits
+8 Spare cells and metal-only ECOs
+=================================
+
+From release 1.1 the block holds 50 clusters of spare cells (800 cells), so
+that a later change can be made by metal and via changes alone. Each cluster
+holds two INVx1, two NAND2x1, two NOR2x1, one each of AO21x1, OA21x2, AOI22x1
+and XOR2x1, three BUFx2, one SDFHx1 scan flop and a TIEHIx1 and TIELOx1, all
+RVT. The clusters stand in lines on a 25 um pitch down the west and east bands
+and the three channels (two staggered lines in the channel between the leaf
+columns), in the strips south of the columns and under the root column, so
+that every logic cell lies within 30 um of a cluster. ``build/flow/reports/spares.txt``
+lists each cluster's place, and the layout picture in ``runs/`` shows them.
+
+The spares change no port, arc or function of the block. Their gate inputs are
+tied by the cluster's tie cells and their outputs are open, so they draw leakage
+only. Each spare flop has D tied low, is a sink of the ungated clock tree and
+sits on a scan chain, so the chains count 50 flops more than before. Instance
+names begin with ``spare_c`` and the cluster's number.
+
+An ECO on the released database uses the spares as follows. It connects them by
+wiring on M2 to M7 and vias V1 to V6, cuts and reroutes the nets that it changes,
+clears dont_touch only on the spares that it uses, and leaves every cell, tap,
+fill cell and M1 rail in place. A new register takes a spare flop, whose D and
+output alone are rewired, and an enable without a clock gate becomes a
+recirculation mux on D (AOI22 and INV). A path into a macro pin joins ahead of
+the existing hold buffers or takes spare BUFx2 as delay. Before any edit the ECO
+flow rebuilds the base with ``make`` and runs ``make check-base-digest``, which
+compares it with ``handoff/price_index_base.digest``: tool versions, kit file
+hashes and a SHA-256 of every placement row. A rebuild that differs fails there,
+because metal masks made on another base fit no wafer of the release.
+
+9 Known limits
 ==============
 
 - The SRAM macros have a typical timing view only. Paths through them are timed

@@ -341,6 +341,120 @@ The M7 pitch divides the 40 um feed pitch, so each rail is fed at 35 points of a
 and VSS share rows and stand 17.5 um apart along them. The sign-off drop in run
 R07 (VDD 2.61%, VSS 2.33%) is within the limit of 3%.
 
+6.5 Spare cells
+---------------
+
+Spare cells let a later change be made as a metal-only ECO on the released
+database. They sit in clusters in the logic areas, and each cluster holds the
+cells of the table below, all RVT. With them any two-input function, most
+three-input functions and a hold-recirculation mux are at most two levels deep.
+XOR2xp5 is on the platform's don't-use list, so the XOR is XOR2x1.
+
+.. table:: Cells of one spare cluster
+
+   =================================  ======  =============================================
+   Cell                               Count   Use
+   =================================  ======  =============================================
+   INVx1                              2       inversion, recirculation mux with AOI22
+   NAND2x1, NOR2x1                    2 each  two-input functions
+   AO21x1, OA21x2, AOI22x1, XOR2x1    1 each  three- and four-input functions, mux
+   BUFx2                              3       buffer, or delay for hold on an ECO path
+   SDFHx1                             1       spare register, the design's scan flop
+   TIEHIx1, TIELOx1                   1 each  tie the cluster's spare inputs
+   =================================  ======  =============================================
+
+A cluster holds 16 cells and 1.62 um2. (The plan counted 17 cells, but its table
+adds up to 16.) The clusters are placed after global placement by
+``flow/spares.py``, which finds the logic areas from the macro places. The free x
+ranges between the macro columns are the west band (19.2 um), the channels
+root:mid1 and mid2:leaf1 (26.3 um each), the channel leaf2:leaf3 (40.6 um) and the
+east band (19.2 um). Each gets a line of clusters on a pitch of 25.1 um down its
+middle, seven to a line. The channel leaf2:leaf3 is wider than one line can reach
+across, so it gets two lines at a quarter and three quarters of its width,
+staggered by half a pitch. The script also finds the open areas inside the
+columns: the strips of 6.5 um between the south ends of the columns and the core
+edge (one cluster under each pair of abutting columns), the area under the root
+column west of RB and MB (four clusters) and the area under MB (one cluster). The
+table below gives the count.
+
+.. table:: Spare clusters
+
+   ==========================================  ========  =====
+   Area                                        Lines     Count
+   ==========================================  ========  =====
+   west band, channels A and B, east band      1 each    28
+   channel leaf2:leaf3                         2         14
+   strips south of the mid and leaf columns    1         3
+   under the root column, west of RB and MB    1         4
+   under MB                                    1         1
+   total                                                 50
+   ==========================================  ========  =====
+
+The 50 clusters hold 800 spare cells, 4.5% of the 17,618 synthesized cells, and
+81 um2, so the final utilization rises by 0.17 point and the outline stays as it
+is. The reach rule is that every placed logic cell lies within 30 um (Manhattan)
+of the centre of a cluster. One line on a 25 um pitch reaches 13.1 + 12.6 um
+across a 26 um channel. A single line down the 40.6 um channel would leave a
+cell at a column edge 20.3 + 12.6 = 32.9 um from the nearest cluster, which is
+why that channel has two lines. On the layout of run R11 the farthest logic cell
+is 29.3 um from a cluster, at the north end of channel leaf2:leaf3 beside LB.
+
+Every input of a spare gate is tied by its cluster's tie cells (the NAND2 inputs
+high, all others low) before the gate is set dont_touch, and its output is left
+open, so it has no active timing arc and draws leakage only. The tie cells are
+dont_touch too. The spare flop is not dont_touch, since the tree builder stops at
+a held sink. Its clock pin joins the ungated clock net at the clock mux, so the
+tree builder makes it a sink of the nearest ungated leaf and balances it, and the
+chain stitching puts it into the nearest chain by location, with D tied low. The
+chains grow by one flop a cluster, from 4,654 flops to 4,704 (8 chains of 588),
+and the scan shift check covers them. An ECO that uses a spare flop rewires only
+D and the output. A register that an ECO adds with an enable holds its value
+through a recirculation mux on D (AOI22 and INV from the cluster), which
+equivalence accepts as the enable, since the database has no clock gate for it.
+An ECO path into a macro pin joins ahead of the existing hold buffers or takes
+spare BUFx2 as delay, because the macros' 55 ps hold time and the skew leave no
+margin for a two-gate path.
+
+Instance names begin with ``spare_c`` and the cluster's number (``spare_c07_nand2x1_1``,
+``spare_c07_tielo``), so that an ECO script and a sign-off frozen table find them
+by pattern. A metal-only ECO wires spares on M2 to M7 and V1 to V6, cuts and
+reroutes the nets that it changes, clears dont_touch only on the spares that it
+uses and leaves every cell, tap, fill cell and M1 rail in place.
+
+6.6 Base-layer digest
+---------------------
+
+A metal-only ECO is made on the database that make rebuilds from the released
+RTL and scripts, and that rebuild matches the release only while the tools and
+the kit are those of the release. The release therefore records both, with the
+placement of every instance, in ``handoff/price_index_base.digest``, written by
+``make base-digest`` from the final DEF. The lines of the digest are given in
+the table below.
+
+.. table:: Lines of the base-layer digest
+
+   ===========  ==============================================================
+   Line         Contents
+   ===========  ==============================================================
+   design       design name and DEF units per um
+   die, core    die and core boxes, rows (count and SHA-256 of the ROW lines)
+   tool         role and version text of each tool of the flow
+   kit          SHA-256 of the reduced technology LEF, the cell and SRAM LEFs
+                and the cell GDS
+   macro        each SRAM with its origin, orientation and status
+   row          each placement row: y, instance count, SHA-256
+   group        instances off the rows and the SRAMs: count, SHA-256
+   total        instance count and SHA-256 over all instances
+   ===========  ==============================================================
+
+An instance record is its name, master, origin, orientation and status, and a
+row's SHA-256 is taken over the sorted records of the cells, taps and fill cells
+whose origin lies on that row. ``make check-base-digest`` writes the digest
+again, compares it line by line with the committed one and fails on any
+difference, naming the tools, kit files or rows concerned. It runs in ``make
+signoff``, and an ECO flow runs it before any edit. Pins, nets and special nets
+are not in the digest.
+
 7 Budgets
 =========
 
@@ -396,8 +510,12 @@ property or run of the pipeline model. Every mutant of the sign-off draws that
 no test catches has a formal proof from reset that no output or macro pin
 changes (``make formal-mutants``).
 
-The project's own scripts also hold the hand-off timing models to the block's
-flat timing at the update and record ports, at SS and FF.
+The project's own scripts also hold the hand-off timing models of both modes to
+the block's flat timing at every port that has an arc, at SS and FF. On the
+final layout they measure the spare cells (count and mix by cluster, the reach
+of every logic cell, tied inputs and open outputs of the spare gates, and the
+chain and clock of each spare flop), and compare the layout with the committed
+base-layer digest.
 
 The block is implemented flat, as one level, so flat timing across a hierarchy
 does not apply: the sign-off times the whole layout at once. The project's own
