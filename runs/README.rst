@@ -10,10 +10,12 @@ Price-Level Index Engine: Runs
 Every run that decided something has a record beside this file. The table below
 gives the stage each run reached and its main figures. Setup WNS is at SS in
 func mode and hold at the worst corner. layout.png is the final layout as
-flow/picture.tcl draws it (macros and M4), and grid.png the final power grid
-(M5 to M7 straps of VDD and VSS) with the feed points, VDD as dots and VSS as
-squares, as the same script draws it. Both are taken from run R09. signoff.csv
-is written by the sign-off command's ``--record`` option in run R09.
+flow/picture.tcl draws it, with the SRAM macros and the 50 spare cell clusters,
+and grid.png the final power grid (M5 to M7 straps of VDD and VSS) with the
+feed points, VDD as dots and VSS as squares, as the same script draws it. Both
+are taken from the layout of run R11, which release 1.1 rebuilds exactly.
+signoff.csv is written by the sign-off command's ``--record`` option in run
+R11.
 
 .. table:: Runs
 
@@ -40,4 +42,8 @@ is written by the sign-off command's ``--record`` option in run R09.
         PASS
    R10  release 1.0, sign-off     +54.2 ps     0        +14.6 ps    0                 0      as R09
         and release bars, PASS                          (FF)
+   R11  spare cells, sign-off     +80.5 ps     0        +12.6 ps    0                 0      3,608 um2 of cells, 800
+        (record only moved)                             (FF)                                 spares, core 46,727 um2
+   R12  shift timing models       --           --       --          --                --     largest difference 2.2 ps
+        against the block
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

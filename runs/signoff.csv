@@ -4,16 +4,16 @@ price_index,bench_cycles_per_update,4
 price_index,bench_latency_cycles,20
 price_index,bench_window_end_ns,17205.5
 price_index,bench_window_start_ns,2311.1
-price_index,cell_area_um2,3482.35
+price_index,cell_area_um2,3607.7
 price_index,core_area_um2,46727
 price_index,die_area_um2,48653.5
 price_index,excepted_endpoints,0
 price_index,exceptions,4
-price_index,hold_slack_ns,0.014563
+price_index,hold_slack_ns,0.012566
 price_index,latency_spread_cycles,0
 price_index,period_ns,1.2412
-price_index,power_mw,144.387
-price_index,setup_slack_ns,0.054181
+price_index,power_mw,144.651
+price_index,setup_slack_ns,0.080491
 price_index,synth_cells,17618
-price_index,timed_endpoints,23488
-price_index,wire_length_um,402945
+price_index,timed_endpoints,23590
+price_index,wire_length_um,405339
