@@ -32,6 +32,7 @@ help:
 	@echo "make handoff    GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pin order"
 	@echo "make handoff-update  the committed views in handoff/ from the built ones"
 	@echo "make own-checks the project's own sign-off scripts on the final layout"
+	@echo "make base-digest-update  the committed base-layer digest from the built layout (a release only)"
 	@echo "make signoff    the whole flow to GDS, the own scripts and the full sign-off"
 	@echo "make model      Murphi models (outside CI)"
 
