@@ -46,4 +46,6 @@ R11.
         (record only moved)                             (FF)                                 spares, core 46,727 um2
    R12  shift timing models       --           --       --          --                --     largest difference 2.2 ps
         against the block
+   R14  release 1.1, sign-off     +80.5 ps     0        +12.6 ps    0                 0      3,608 um2 of cells, 800
+        and release bars, PASS                          (FF)                                 spares, core 46,727 um2
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

@@ -75,7 +75,7 @@ layout rebuilt from commit 3f059b6.
    ======================================  ==============  ==============
    Figure                                  Release 1.0     R11
    ======================================  ==============  ==============
-   placed cells (own utilization script)   22,164          23,348
+   placed cells (own utilization script)   22,164          23,349
    spare cells, clusters                   none            800, 50
    utilization, final                      52.97%          53.24%
    cell area (sign-off)                    3,482.3 um2     3,607.7 um2
