@@ -19,6 +19,7 @@ include tools/simulator.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/digest.mk
+include scripts/drc_windows.mk
 include scripts/model_check.mk
 include tests/tests.mk
 include model/model.mk
@@ -34,6 +35,7 @@ help:
 	@echo "make own-checks the project's own sign-off scripts on the final layout"
 	@echo "make base-digest-update  the committed base-layer digest from the built layout (a release only)"
 	@echo "make signoff    the whole flow to GDS, the own scripts and the full sign-off"
+	@echo "make drc-windows DRC_WINDOWS_SEEDS='1 2 ...'  seeded sign-off DRC runs and the windows they read"
 	@echo "make model      Murphi models (outside CI)"
 
 # ==============================================================================
