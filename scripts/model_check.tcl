@@ -187,6 +187,98 @@ foreach port $outputs {
 }
 
 # ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The earliest and latest arrival of the clock at its sinks, from the clock
+# edge at the source, for rising and for falling edges, as the timer's clock
+# latency report gives them. The OCV derate is taken off, because the model's
+# clock tree arcs are nominal. In the block the sinks are its registers and
+# SRAMs; in the model the one sink is the block's clock pin, to whose latency
+# the model's clock tree arcs add, at the slew that the pin sees.
+proc clock_latency {clock} {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 3
+    set lines [split [sta::redirect_string_end] "\n"]
+    set found {}
+    foreach edge {rise fall} {
+        set at [lsearch -exact $lines "$edge -> $edge"]
+        if {$at < 0} { error "no $edge edges in the clock latency report of $clock" }
+        foreach line [lrange $lines $at+1 end] {
+            if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} break
+            if {$line eq "" || [string match "* -> *" $line]} { error "no $edge latency of $clock in the clock latency report" }
+        }
+        dict set found $edge [list $early $late]
+    }
+    return $found
+}
+
+# Table of one clock tree arc of the clock pin in the model, with its index of
+# input slew, as {index values}
+proc clock_tree_arc {text clock kind edge} {
+    set pin [group_after $text "pin(\"$clock\")" "pin(" "the model has no pin $clock"]
+    set arc [group_after $pin "timing_type : ${kind}_clock_tree_path;" "timing()" \
+             "the model's pin $clock has no $kind clock tree arc"]
+    if {![regexp "cell_$edge\\((\\w+)\\) .\\s*values\\(\"(\[^\"\]*)\"\\)" $arc -> template values]} {
+        error "the model's $kind clock tree arc of $clock has no cell_$edge table"
+    }
+    set head [group_after $text "lu_table_template($template)" "lu_table_template(" "the model has no template $template"]
+    if {![regexp "variable_1 : input_net_transition;\\s*index_1\\(\"(\[^\"\]*)\"\\)" $head -> index]} {
+        error "the model's template $template is not one of input slew alone"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    if {[llength $index] != [llength $values] || [llength $index] < 2} {
+        error "the model's $kind clock tree arc of $clock, cell_$edge, is no table of its index"
+    }
+    return [list $index $values]
+}
+
+# Text from the first place of start up to the next place of stop
+proc group_after {text start stop missing} {
+    set from [string first $start $text]
+    if {$from < 0} { error $missing }
+    set to [string first $stop $text [expr {$from + [string length $start]}]]
+    return [string range $text $from [expr {$to < 0 ? "end" : $to - 1}]]
+}
+
+proc table_at {table slew} {
+    lassign $table index values
+    if {$slew < [lindex $index 0] || $slew > [lindex $index end]} { error "slew $slew lies outside the table's index" }
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        if {$slew <= [lindex $index $i]} break
+    }
+    set x0 [lindex $index $i-1]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values $i-1]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+set_timing_derate -early 1.0 -cell_delay -net_delay
+set_timing_derate -late 1.0 -cell_delay -net_delay
+set latency [clock_latency $clock]
+set tree "$clock clock tree"
+if {$view eq "model"} {
+    set in [open $::env(MODEL_CHECK_MODEL)]
+    set text [read $in]
+    close $in
+    set pin [get_pins u_block/$clock]
+    foreach edge {rise fall} {
+        lassign [dict get $latency $edge] early late
+        set slew_early [get_property $pin slew_min_$edge]
+        set slew_late  [get_property $pin slew_max_$edge]
+        dict set latency $edge [list [expr {$early + [table_at [clock_tree_arc $text $clock min $edge] $slew_early]}] \
+                                     [expr {$late + [table_at [clock_tree_arc $text $clock max $edge] $slew_late]}]]
+    }
+}
+foreach edge {rise fall} {
+    lassign [dict get $latency $edge] early late
+    dict set figures $tree earliest_$edge $early
+    dict set figures $tree latest_$edge $late
+}
+
+# ==============================================================================
 # Block: reference of the budgets
 # ==============================================================================
 
@@ -243,6 +335,9 @@ foreach pattern $output_patterns {
                  "$pattern clock to output" $names latest max "$pattern clock to output" $names earliest min
 }
 
+lappend rows "$clock tree arrival, rise" [list $tree] earliest_rise min "$clock tree arrival, rise" [list $tree] latest_rise max \
+             "$clock tree arrival, fall" [list $tree] earliest_fall min "$clock tree arrival, fall" [list $tree] latest_fall max
+
 set lines {}
 set misses 0
 set most 0.0
@@ -259,7 +354,9 @@ foreach {label names item side} $rows {
     lappend lines [format "%-34s %9.1f %9.1f %11.1f %8.1f%s" "$label, $suffix" $block_value $model_value \
         [expr {round(10 * $difference) / 10.0}] $allowed $mark]
 
-    # The same figure port by port, largest difference
+    # The same figure port by port, largest difference, where a row has more
+    # than one port
+    if {[llength $names] < 2} continue
     set largest 0.0
     set at ""
     foreach name $names {
@@ -278,7 +375,8 @@ set report $::env(MODEL_CHECK_REPORT)
 set out [open $report w]
 puts $out "timing model [file tail $::env(MODEL_CHECK_MODEL)] against [file tail $::env(MODEL_CHECK_NETLIST)] with [file tail $::env(MODEL_CHECK_SPEF)] in mode $mode at $corner"
 puts $out [format "budget reference: clock arrival %.1f ps late, %.1f ps early" $late $early]
-puts $out "times in ps, setup and hold of inputs and clock to output from the clock edge at the $clock pin"
+puts $out "times in ps, setup and hold of inputs and clock to output from the clock edge at the $clock pin,"
+puts $out "clock tree arrivals at the sinks from the clock edge at the source, without derate"
 puts $out ""
 foreach line $lines { puts $out $line }
 puts $out ""
