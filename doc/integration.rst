@@ -122,8 +122,14 @@ block against the decoder and the decision engine with these figures.
    shift   SS      287.3            34.9
    ======  ======  ===============  ========
 
-The limits are 350 ps of insertion and 80 ps of skew. The port budgets below
-are taken from the mean clock arrival at the port registers.
+The limits are 350 ps of insertion and 80 ps of skew. Each Liberty model also
+gives the tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+its clock pin: the earliest and latest arrival at the block's sinks, nominal,
+over the slew at the pin. ``make check-timing-models`` holds them to the block's
+own arrivals, and in run R15 they agreed within 1.8 ps at SS and 0.4 ps at FF in
+both modes, so a chip tree that balances the block by these arcs balances it to
+the routed tree. The port budgets below are taken from the mean clock arrival at
+the port registers.
 
 .. table:: Interface timing
 

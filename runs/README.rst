@@ -48,4 +48,6 @@ R11.
         against the block
    R14  release 1.1, sign-off     +80.5 ps     0        +12.6 ps    0                 0      3,608 um2 of cells, 800
         and release bars, PASS                          (FF)                                 spares, core 46,727 um2
+   R15  clock tree arcs of the    --           --       --          --                --     largest difference 1.8 ps
+        timing models
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

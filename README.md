@@ -41,7 +41,7 @@ estimated power are estimates.
 | Base layers | equal to the release's digest | equal, 717,916 instances | own digest check |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (default draw) | sign-off mutants |
-| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps (SS), 0.5 ps (FF) | own model check |
+| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps (SS), 0.5 ps (FF); clock tree arcs within 1.8 ps (run R15) | own model check |
 
 ## State
 
@@ -79,7 +79,6 @@ Open, and weak points:
   sign-off, which does not exist yet.
 - The LEF abstract obstructs the whole die on every layer from M1 to M7, so the
   chip routes nothing over the block.
-- The timing models' clock tree arcs were not compared with the block.
 
 RTL freeze: the RTL is frozen at commit 623a0cf. The outline is fixed: the die
 and core margin are settings of the floorplan stage.
