@@ -230,7 +230,9 @@ because metal masks made on another base fit no wafer of the release.
   with a 10% derate at every corner and are estimates.
 - The SRAMs' power is the specification's estimate, so the power and drop figures
   are estimates.
-- The sign-off DRC reads a sample of 107 of the die's 532 windows.
+- The sign-off DRC reads a sample of 107 of the die's 532 windows a run. Run R13
+  read every window of the release 1.1 layout at least once over 186 runs, with
+  no judged marker; no single run reads them all.
 - The kit has no antenna rules and no device-level LVS deck. LVS compares the
   pins of every instance with the database.
 - The LEF abstract obstructs the whole die on M1 to M7, as section 3 says.

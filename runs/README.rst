@@ -15,7 +15,8 @@ and grid.png the final power grid (M5 to M7 straps of VDD and VSS) with the
 feed points, VDD as dots and VSS as squares, as the same script draws it. Both
 are taken from the layout of run R11, which release 1.1 rebuilds exactly.
 signoff.csv is written by the sign-off command's ``--record`` option in run
-R11.
+R11, and r13_drc_windows.txt by ``scripts/drc_windows.py`` (``make
+drc-windows``) in run R13.
 
 .. table:: Runs
 
@@ -46,6 +47,8 @@ R11.
         (record only moved)                             (FF)                                 spares, core 46,727 um2
    R12  shift timing models       --           --       --          --                --     largest difference 2.2 ps
         against the block
+   R13  sign-off DRC of 185       --           --       --          --                0      532 of 532 windows read,
+        seeds, every window                                                                  release 1.1 layout
    R14  release 1.1, sign-off     +80.5 ps     0        +12.6 ps    0                 0      3,608 um2 of cells, 800
         and release bars, PASS                          (FF)                                 spares, core 46,727 um2
    R15  clock tree arcs of the    --           --       --          --                --     largest difference 1.8 ps

@@ -35,7 +35,7 @@ estimated power are estimates.
 | Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | own layer check |
 | Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um (48,653 um2), core 265.842 x 175.770 um | sign-off goals, placement |
 | Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | flow, own script |
-| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
+| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read over 186 runs (run R13) | sign-off drc, lvs, routing |
 | Cells | at most 1.5 x 36,000 | 17,618 synthesized (17,609 without buffers and ties), 23,349 placed | sign-off size |
 | Spare cells | reach of 30 um | 50 clusters, 800 cells; farthest logic cell 29.3 um | own spare check |
 | Base layers | equal to the release's digest | equal, 717,916 instances | own digest check |
@@ -55,16 +55,19 @@ Closed: the specification and review tables, both Murphi models, the reference
 model, the RTL at full size with NUM_INSTRUMENTS = 64, the testbench with ten
 runs, constraints of both modes with their exceptions named, the flow from
 synthesis to GDS with scan, spare cells, clock tree, routing, ECO and hand-off
-views, the fixed outline, the feed lattice, timing models of both modes, the
-base-layer digest and the whole sign-off.
+views, the fixed outline, the feed lattice, timing models of both modes with
+their clock tree arcs held to the block (run R15), the base-layer digest, the
+whole sign-off, and every DRC window of the release 1.1 layout read by seeded
+sign-off runs (run R13).
 
 Open, and weak points:
 
 - The sign-off DRC reads 107 of the die's 532 windows a run, drawn with a
-  strong bias toward the logic channels. At this commit the default draw and
-  seeds 1 to 5 on the release 1.1 layout had read 248 windows with no judged
-  marker; further seeds are to be recorded as run R13. ASAP7 has no antenna
-  rules and no device-level LVS deck.
+  strong bias toward the logic channels. Run R13 ran the default draw and 185
+  seeds on the release 1.1 layout: together they read all 532 windows, each run
+  with no judged marker. The command's output names no window, so R13 places
+  each window from the run's marker and clip files. ASAP7 has no antenna rules
+  and no device-level LVS deck.
 - Two mutants of the default draw are counted as survivors by the sign-off
   check (28 of 30 caught). Neither can be seen at the ports: each changes a
   register only in cycles where nothing reads it. Both, and the four such
