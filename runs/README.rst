@@ -53,4 +53,7 @@ drc-windows``) in run R13.
         and release bars, PASS                          (FF)                                 spares, core 46,727 um2
    R15  clock tree arcs of the    --           --       --          --                --     largest difference 1.8 ps
         timing models
+   R16  sign-off from a clean     +80.5 ps     0        +12.6 ps    0                 0      as R14
+        checkout after release                          (FF)
+        1.1, PASS
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

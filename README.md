@@ -103,13 +103,16 @@ handoff` builds (GDS, netlist, SPEF).
 | 1.1 | R11 | b477c57 | `make signoff`, then `--record` | SIGNOFF PASS with record renewed, own checks PASS |
 | 1.1 | R14 | 01ae85b | `make signoff` | SIGNOFF PASS, own checks PASS |
 | 1.1 | R14 | 01ae85b | `signoff run signoff/price_index.toml --release` | SIGNOFF PASS, nothing open |
+| after 1.1 | R16 | 7c45b69 | `make signoff` | SIGNOFF PASS, own checks PASS, GDS equal to R14's |
 
 Release 1.0 (commit 3f059b6) had no spare cells. Its figures were +54.2 ps of
 setup at SS, +14.6 ps of hold at FF, 298.2 ps of insertion delay and 38.0 ps
 of skew at SS, 22,164 placed cells and timing models of mode func only (runs
 R09 and R10). Release 1.1's figures are those of the table above. The weak
-points listed under State stand for release 1.1. Later commits keep the
-release buildable.
+points listed under State stand for release 1.1. Later commits change only
+records, documents and the project's own scripts; run R16 rebuilt the release
+from a clean checkout of commit 7c45b69 with them, to the same GDS, and signed
+it off.
 
 ## Test
 
