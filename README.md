@@ -15,7 +15,8 @@ All figures come from run R14: `make signoff` from a clean checkout of commit
 01ae85b (release 1.1), with the locked limits beside it, which rebuilt every
 stage from the RTL to GDS and the hand-off views and ran the project's own
 scripts and the whole sign-off. The mutant counts come from run R03 on the
-same RTL. Figures that rest on the SRAMs' typical-only timing view or on their
+same RTL, and the figures that name runs R13 and R15 from those runs on the
+same layout (run R16 rebuilt it at commit 7c45b69 to the same GDS). Figures that rest on the SRAMs' typical-only timing view or on their
 estimated power are estimates.
 
 | Target | Limit | Measured | Source |
