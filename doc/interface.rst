@@ -135,7 +135,9 @@ Every record is 128 bits wide. Its fields are given in the table below.
    valid           118       top of book: the book holds a level;
                              anchor: the anchor is valid; otherwise 0
    status          117:115   outcome code, table below
-   reserved        114:112   0
+   reserved        114:113   0
+   removal         112       from release 1.2: 1 in a top-of-book record of an
+                             accepted removal (section 5.1); otherwise 0
    price           111:80    top of book: price of the best level
    quantity        79:48     top of book: quantity of the best level
    order count     47:32     top of book: order count of the best level
@@ -187,6 +189,28 @@ A status record has no sequence field. Its side and instrument are copied from
 the packet, its valid bit is 0 and its status is accepted. An anchor read of an
 instrument whose anchor is not valid is accepted, with the valid bit and the
 price field 0.
+
+5.1 Removal flag
+----------------
+
+From release 1.2, bit 112 tells a top-of-book record that follows a removal
+from one that follows a write. It depends on the packet and its status alone,
+so it reads 1 for a delete of an absent level and for every removal in
+back-to-back updates to one book, whatever the book held. Releases 1.0 and 1.1
+keep the bit at 0 in every record. The table below gives the bit for each
+record.
+
+.. table:: Removal flag
+
+   ===================================================  =======
+   Record                                               Bit 112
+   ===================================================  =======
+   top of book, status 0, opcode delete, any quantity   1
+   top of book, status 0, add or change, quantity 0     1
+   top of book, status 0, add or change, quantity > 0   0
+   top of book, status 1, 2 or 3                        0
+   anchor, status or invalid-request record             0
+   ===================================================  =======
 
 6 Updates
 =========
