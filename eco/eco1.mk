@@ -91,31 +91,97 @@ $(ECO1_DIR)/eco1_scratch_routed.def: $(ECO1_DIR)/eco1_scratch.def flow/eco1_rout
 	@$(call ECO1_ROUTER,flow/eco1_route.tcl,$(ECO1_DIR)/logs/eco1_route.log) > /dev/null \
 	  || { tail -20 $(ECO1_DIR)/logs/eco1_route.log; exit 1; }
 
-$(ECO1_DIR)/eco1_routed.def: $(ECO1_DIR)/eco1_scratch_routed.def $(ECO1_DIR)/eco1_patched.def flow/eco1_splice.py
-	@echo "eco1: new wiring spliced in"
+# The touched nets' entries of the scratch route are read into the released
+# database, so that every untouched net keeps the wiring that release 1.1's
+# flow encoded, and with it the same parasitics
+export ECO1_BASE_ODB = $(FLOW_DIR)/13_final.odb
+
+$(ECO1_DIR)/eco1_touched.def: $(ECO1_DIR)/eco1_scratch_routed.def $(ECO1_DIR)/eco1_patched.def flow/eco1_splice.py
+	@echo "eco1: new wiring of the touched nets"
 	@python3 flow/eco1_splice.py > $(ECO1_DIR)/reports/eco1_splice.txt 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/reports/eco1_splice.txt; exit 1; }
+
+$(ECO1_DIR)/eco1_spliced.odb: $(ECO1_DIR)/eco1_touched.def $(ECO1_BASE_ODB) flow/eco1_splice.tcl $(COMMON_TCL)
+	@echo "eco1: splice into the released database"
+	@$(call ECO1_ROUTER,flow/eco1_splice.tcl,$(ECO1_DIR)/logs/eco1_splice.log) > /dev/null \
+	  || { tail -20 $(ECO1_DIR)/logs/eco1_splice.log; exit 1; }
 
 # ==============================================================================
 # Release 1.2 layout
 # ==============================================================================
 
-ECO1_FINAL_INPUT ?= eco1_routed
+ECO1_FINAL_INPUT ?= eco1_spliced
 export ECO1_FINAL_INPUT
 export ECO1_CHAIN_LIST = $(REPORT_DIR)/scan_chains.tsv
 
-$(ECO1_DIR)/eco1_final.def: $(ECO1_DIR)/$(ECO1_FINAL_INPUT).def flow/eco1_final.tcl $(COMMON_TCL) $(FUNC_SDC)
+$(ECO1_DIR)/13_final.def: $(ECO1_DIR)/$(ECO1_FINAL_INPUT).odb flow/eco1_final.tcl $(COMMON_TCL) $(FUNC_SDC)
 	@echo "eco1: final layout and checks"
 	@ECO1_SPARES_USED="$$(grep -v '^#' $(ECO1_DIR)/reports/spares_used.txt)" \
 	  $(call ECO1_ROUTER,flow/eco1_final.tcl,$(ECO1_DIR)/logs/eco1_final.log) > /dev/null \
 	  || { tail -20 $(ECO1_DIR)/logs/eco1_final.log; exit 1; }
 
-$(ECO1_DIR)/eco1_final.v $(ECO1_DIR)/eco1_final.spef $(ECO1_DIR)/eco1_final.sdc: $(ECO1_DIR)/eco1_final.def ;
+$(ECO1_DIR)/13_final.odb $(ECO1_DIR)/13_final.v $(ECO1_DIR)/13_final.spef $(ECO1_DIR)/13_final.sdc: $(ECO1_DIR)/13_final.def ;
 
-$(ECO1_DIR)/eco1_final.gds: $(ECO1_DIR)/eco1_final.def flow/gds.py $(KLAYOUT_TECH)
-	@echo "eco1: eco1_final.gds"
+$(ECO1_DIR)/13_final.gds: $(ECO1_DIR)/13_final.def flow/gds.py $(KLAYOUT_TECH)
+	@echo "eco1: 13_final.gds"
 	@python3 flow/gds.py --def $< --lyt $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) --macros $(MACROS) --out $@ > $(ECO1_DIR)/logs/eco1_final_gds.log 2>&1 \
-	  || { tail -20 $(ECO1_DIR)/logs/eco1_final_gds.log; exit 1; }
+	  --gds $(CELL_GDS) --macros $(MACROS) --out $@ > $(ECO1_DIR)/logs/13_final_gds.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/logs/13_final_gds.log; exit 1; }
 
-eco1-layout: $(ECO1_DIR)/eco1_final.gds
+eco1-layout: $(ECO1_DIR)/13_final.gds
+
+# ==============================================================================
+# Hand-off views of release 1.2
+# ==============================================================================
+
+# The release 1.1 scripts write them from the ECO's folder; the views of 1.1
+# in handoff/ stay as released
+.PHONY: eco1-handoff eco1-handoff-update
+
+ECO1_HANDOFF_DIR       = $(ECO1_DIR)/handoff
+ECO1_HANDOFF_COMMITTED = handoff/eco1
+ECO1_HANDOFF_VIEWS     = $(addprefix $(ECO1_HANDOFF_DIR)/$(DESIGN),.lef $(HANDOFF_MODELS) $(HANDOFF_MODES:%=_%.sdc) _pins.csv)
+ECO1_HANDOFF_FILES     = $(ECO1_HANDOFF_VIEWS) $(addprefix $(ECO1_HANDOFF_DIR)/$(DESIGN),.v .spef .gds)
+ECO1_LAYOUT            = $(ECO1_DIR)/13_final.odb $(ECO1_DIR)/13_final.spef
+ECO1_VIEW_SESSION      = FLOW_DIR=$(ECO1_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR)
+
+eco1-handoff: $(ECO1_HANDOFF_FILES)
+
+eco1-handoff-update: $(ECO1_HANDOFF_VIEWS)
+	@mkdir -p $(ECO1_HANDOFF_COMMITTED)
+	cp $(ECO1_HANDOFF_VIEWS) $(ECO1_HANDOFF_COMMITTED)/
+
+$(ECO1_HANDOFF_DIR)/$(DESIGN)_ss.lib $(ECO1_HANDOFF_DIR)/$(DESIGN).lef &: $(ECO1_LAYOUT) $(HANDOFF_SDC) flow/handoff.tcl
+	@mkdir -p $(ECO1_HANDOFF_DIR)
+	@echo "eco1: hand-off views at SS"
+	@$(ECO1_VIEW_SESSION) $(call handoff_model,func,SS,$(HANDOFF_SDC),$(ECO1_DIR)/logs/handoff_ss.log)
+
+$(ECO1_HANDOFF_DIR)/$(DESIGN)_ff.lib: $(ECO1_LAYOUT) $(HANDOFF_SDC) flow/handoff.tcl
+	@mkdir -p $(ECO1_HANDOFF_DIR)
+	@echo "eco1: hand-off views at FF"
+	@$(ECO1_VIEW_SESSION) $(call handoff_model,func,FF,$(HANDOFF_SDC),$(ECO1_DIR)/logs/handoff_ff.log)
+
+$(ECO1_HANDOFF_DIR)/$(DESIGN)_shift_ss.lib: $(ECO1_LAYOUT) $(HANDOFF_SHIFT_SDC) flow/handoff.tcl
+	@mkdir -p $(ECO1_HANDOFF_DIR)
+	@echo "eco1: hand-off model of mode shift at SS"
+	@$(ECO1_VIEW_SESSION) $(call handoff_model,shift,SS,$(HANDOFF_SHIFT_SDC),$(ECO1_DIR)/logs/handoff_shift_ss.log)
+
+$(ECO1_HANDOFF_DIR)/$(DESIGN)_shift_ff.lib: $(ECO1_LAYOUT) $(HANDOFF_SHIFT_SDC) flow/handoff.tcl
+	@mkdir -p $(ECO1_HANDOFF_DIR)
+	@echo "eco1: hand-off model of mode shift at FF"
+	@$(ECO1_VIEW_SESSION) $(call handoff_model,shift,FF,$(HANDOFF_SHIFT_SDC),$(ECO1_DIR)/logs/handoff_shift_ff.log)
+
+$(HANDOFF_MODES:%=$(ECO1_HANDOFF_DIR)/$(DESIGN)_%.sdc): $(ECO1_HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc \
+                                                       $(ECO1_LAYOUT) flow/handoff.tcl
+	@mkdir -p $(@D)
+	@echo "eco1: hand-off constraints of mode $*"
+	@$(ECO1_VIEW_SESSION) HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< \
+	  $(call ROUTER,flow/handoff.tcl,$(ECO1_DIR)/logs/handoff_$*.log) > /dev/null \
+	  || { tail -20 $(ECO1_DIR)/logs/handoff_$*.log; exit 1; }
+
+# Pins and their order are those of release 1.1
+$(ECO1_HANDOFF_DIR)/$(DESIGN)_pins.csv: $(FLOW_DIR)/$(DESIGN)_pins.csv
+	@mkdir -p $(@D) && cp $< $@
+
+$(ECO1_HANDOFF_DIR)/$(DESIGN).%: $(ECO1_DIR)/13_final.%
+	@mkdir -p $(@D) && cp $< $@

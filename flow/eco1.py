@@ -250,12 +250,8 @@ connect(removal, "A2", book_record)
 connect(removal, "Y", removal_flag)
 
 # The flag replaces the low tie on hold_record[112]. The tie cell stays placed
-# with its output open, like a spare.
+# on its own net with no load, like a spare's tie.
 connect(flag_register, "D", removal_flag)
-tie_cell.findITerm("L").disconnect()
-log(f"{tie_cell.getName()}/L: {old_tie.getName()} -> open")
-odb.dbNet_destroy(old_tie)
-log(f"net {old_tie.getName()} removed")
 
 # ==============================================================================
 # Wires of the touched nets
@@ -279,7 +275,7 @@ with open(os.path.join(report_dir, "spares_used.txt"), "w", encoding="utf-8") as
 with open(os.path.join(report_dir, "nets_touched.txt"), "w", encoding="utf-8") as out:
     out.write("# Nets whose pins release 1.2 changes, written by flow/eco1.py\n")
     for name in sorted(touched):
-        out.write(name + ("" if block.findNet(name) else "  # removed") + "\n")
+        out.write(name + "\n")
 
 design.writeDef(os.path.join(eco_dir, "eco1_patched.def"))
 log(f"{len(used)} spares used, {len(touched)} nets touched, patched layout written")

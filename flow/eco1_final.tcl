@@ -6,9 +6,7 @@
 source flow/common.tcl
 
 read_kit_corners
-read_kit_lefs
-read_def $flow_dir/$::env(ECO1_FINAL_INPUT).def
-connect_supplies
+load_stage $::env(ECO1_FINAL_INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
@@ -16,9 +14,11 @@ read_constraints $::env(FUNC_SDC)
 # Layout files
 # ==============================================================================
 
-save_stage eco1_final
-write_verilog $flow_dir/eco1_final.v
-write_sdc -no_timestamp $flow_dir/eco1_final.sdc
+# The ECO's folder takes the base's stage names, so that the hand-off and
+# check scripts of release 1.1 read it unchanged
+save_stage 13_final
+write_verilog $flow_dir/13_final.v
+write_sdc -no_timestamp $flow_dir/13_final.sdc
 
 # ==============================================================================
 # Layout checks
@@ -41,8 +41,8 @@ report_design_area > $report_dir/final_area.txt
 # ==============================================================================
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/eco1_final.spef
-foreach corner {ss ff} { read_spef -corner $corner $flow_dir/eco1_final.spef }
+write_spef $flow_dir/13_final.spef
+foreach corner {ss ff} { read_spef -corner $corner $flow_dir/13_final.spef }
 
 report_clock_tree final 1
 report_timing_summary final

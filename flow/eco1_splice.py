@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # eco1_splice.py
-# Touched nets' new wiring spliced into the patched layout
+# Touched nets' new wiring taken from the scratch route
 # ------------------------------------------------------------------------------
 """Run as: python3 flow/eco1_splice.py, with eco/eco1.mk exported."""
 
@@ -44,7 +44,7 @@ def entry(lines, span):
 
 with open(os.path.join(report_dir, "nets_touched.txt"), encoding="utf-8") as handle:
     listed = [line.split() for line in handle if line.strip() and not line.startswith("#")]
-touched = [words[0] for words in listed if "removed" not in words]
+touched = [words[0] for words in listed]
 
 patched_lines, patched_vias, patched_nets = read_sections(os.path.join(eco_dir, "eco1_patched.def"))
 routed_lines, routed_vias, routed_nets = read_sections(os.path.join(eco_dir, "eco1_scratch_routed.def"))
@@ -75,19 +75,15 @@ if used_vias:
     fail(f"the route defines new vias {' '.join(used_vias)}, which the splice does not carry")
 
 # ==============================================================================
-# Spliced layout
+# Net entries for the splice into the released database
 # ==============================================================================
 
-out_path = os.path.join(eco_dir, "eco1_routed.def")
+# The router's session reads these entries into the base database, whose
+# untouched nets keep their wiring as the release 1.1 flow encoded it.
+out_path = os.path.join(eco_dir, "eco1_touched.def")
 with open(out_path + ".new", "w", encoding="utf-8") as out:
-    number = 0
-    while number < len(patched_lines):
-        if number in replacements:
-            last, text = replacements[number]
-            out.write(text)
-            number = last + 1
-        else:
-            out.write(patched_lines[number])
-            number += 1
+    out.write("# Touched nets of release 1.2 with their new wiring, written by flow/eco1_splice.py\n")
+    for _, text in sorted(replacements.values(), key=lambda item: item[1]):
+        out.write(text)
 os.replace(out_path + ".new", out_path)
-print(f"eco1 splice: {len(replacements)} nets spliced into {out_path}")
+print(f"eco1 splice: {len(replacements)} nets written to {out_path}")

@@ -10,8 +10,8 @@ patience = 2
 
 [files]
 synth = "build/eco1/1_synth.v"
-def   = "build/eco1/eco1_final.def"
-gds   = "build/eco1/eco1_final.gds"
+def   = "build/eco1/13_final.def"
+gds   = "build/eco1/13_final.gds"
 
 # ==============================================================================
 # Metal-only change on the rebuilt release 1.1 layout
