@@ -41,7 +41,9 @@
       "+test=reset",
       "+test=counters",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=scan_capture"
+      "+test=scan_capture",
+      "+test=removal",
+      "+test=removal_reset +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",
