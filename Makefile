@@ -23,6 +23,7 @@ include scripts/drc_windows.mk
 include scripts/model_check.mk
 include tests/tests.mk
 include model/model.mk
+include scripts/eco_checks.mk
 include eco/eco1.mk
 
 .PHONY: help ci signoff-function signoff-early signoff signoff-record lock

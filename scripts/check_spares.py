@@ -17,6 +17,7 @@ parser.add_argument("--flop", required=True)
 parser.add_argument("--ties", nargs=2, required=True, metavar=("HIGH", "LOW"))
 parser.add_argument("--clock-root", required=True)
 parser.add_argument("--reach", type=float, required=True)
+parser.add_argument("--used", help="spares that an ECO used, one a line")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
@@ -184,6 +185,25 @@ for label, members in sorted(clusters.items()):
         if wrong_mix <= 5:
             fail(f"{label}: mix {dict(found)} differs from {dict(expected)}")
 total = sum(len(members) for members in clusters.values())
+
+# Spares in use by an ECO
+used = set()
+if args.used:
+    try:
+        with open(args.used) as handle:
+            for line in handle:
+                text = line.split("#")[0].strip()
+                if not text:
+                    continue
+                if len(text.split()) != 1:
+                    give_up(f"more than one name on a line of {args.used}: {line.strip()}")
+                used.add(text.replace("\\", ""))
+    except OSError as error:
+        give_up(str(error))
+    spares = {name for members in clusters.values() for name in members}
+    for name in sorted(used - spares):
+        fail(f"{name} of {args.used} is no spare cell of the layout")
+    used &= spares
 say(f"{'pass' if not wrong_mix else 'fail'}  count and mix  {len(clusters)} clusters of {sum(expected.values())} "
     f"cells, {total} spare cells, {wrong_mix} clusters with another mix")
 
@@ -191,9 +211,14 @@ say(f"{'pass' if not wrong_mix else 'fail'}  count and mix  {len(clusters)} clus
 # Reach
 # ==============================================================================
 
+# A cluster counts while it holds an unused gate or flop, and its centre is
+# taken over its unused cells
 places = {}
 for label, members in clusters.items():
-    points = [centre(name) for name in members]
+    unused = [name for name in members if name not in used]
+    if not any(kind_of(cells[name][0]) not in args.ties for name in unused):
+        continue
+    points = [centre(name) for name in unused]
     places[label] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 not_logic = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -213,7 +238,8 @@ for name, (master, _, _) in cells.items():
     if distance > worst[0]:
         worst = (distance, name, label)
 say(f"{'pass' if not beyond else 'fail'}  reach          {checked} logic cells, farthest {worst[0]:.1f} um "
-    f"({worst[1]} to {worst[2]}), at most {args.reach:.0f} um, {beyond} beyond")
+    f"({worst[1]} to {worst[2]}), at most {args.reach:.0f} um, {beyond} beyond"
+    + (f", to {len(places)} clusters with unused spares" if args.used else ""))
 
 # ==============================================================================
 # Tied inputs, open outputs
@@ -229,7 +255,7 @@ for label, members in sorted(clusters.items()):
         kind = kind_of(master)
         if kind in (high, low):
             continue
-        if kind == args.flop:
+        if kind == args.flop or name in used:
             continue
         for pin, direction in directions[master].items():
             net = pins.get((name, pin))
@@ -244,9 +270,9 @@ for label, members in sorted(clusters.items()):
                 if driven <= 5:
                     fail(f"{name}/{pin} drives {net}")
 gates = sum(1 for members in clusters.values() for name in members
-            if kind_of(cells[name][0]) not in (high, low, args.flop))
-say(f"{'pass' if not untied and not driven else 'fail'}  spare gates    {gates} gates, {untied} inputs untied, "
-    f"{driven} outputs in use")
+            if kind_of(cells[name][0]) not in (high, low, args.flop) and name not in used)
+say(f"{'pass' if not untied and not driven else 'fail'}  spare gates    {gates} {'unused ' if args.used else ''}gates, "
+    f"{untied} inputs untied, {driven} outputs in use")
 
 # ==============================================================================
 # Spare flops: D low, on a chain, on the ungated clock
@@ -287,7 +313,9 @@ for name in sorted(flops):
     label = name.split("_")[0] + "_" + name.split("_")[1]
     problems = []
     d_source = driver(pins.get((name, "D"), ""))
-    if not d_source or kind_of(cells[d_source[0]][0]) != low or not d_source[0].startswith(label):
+    if name in used:
+        pass
+    elif not d_source or kind_of(cells[d_source[0]][0]) != low or not d_source[0].startswith(label):
         problems.append("D is not tied low in its cluster")
     si_source = driver(pins.get((name, "SI"), ""))
     qn_loads = loads(pins.get((name, "QN"), ""))
@@ -300,10 +328,16 @@ for name in sorted(flops):
         if bad_flops <= 5:
             fail(f"{name}: {', '.join(problems)}")
 say(f"{'pass' if not bad_flops and flops else 'fail'}  spare flops    {len(flops)} flops, {bad_flops} off a chain, "
-    f"off the ungated clock or with D not tied low")
+    f"off the ungated clock or with D not tied low"
+    + (f" (D of the {sum(1 for name in flops if name in used)} used ones not read)" if args.used else ""))
 if not flops:
     fail("no spare flops")
 
+if args.used:
+    kinds = collections.Counter(kind_of(cells[name][0]) for name in used)
+    say(f"used  spares         {len(used)} of {total} used by the ECO: "
+        + (", ".join(f"{kinds[kind]} {kind}" for kind in sorted(kinds)) if used else "none"))
+    say(f"FIGURE spare_used {len(used)}")
 say(f"FIGURE spare_clusters {len(clusters)}")
 say(f"FIGURE spare_cells {total}")
 say(f"FIGURE spare_reach_worst_um {worst[0]:.1f}")
