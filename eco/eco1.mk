@@ -64,13 +64,16 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_STAMP) $(FUNC_SDC) tools/synth.tcl $(KIT_FILES) $(
 
 export ECO1_DIR
 export ECO1_BASE_DEF = $(FLOW_DIR)/13_final.def
-export DIGEST_COMMITTED DIGEST_BUILT
+export ECO1_BASE_DIGEST = $(REPORT_DIR)/base.digest
+export DIGEST_COMMITTED
 
-# The base digest is written anew from the rebuilt layout, and the script
-# compares it with the released one before any edit
-$(ECO1_DIR)/eco1_patched.def: $(ECO1_BASE_DEF) flow/eco1.py flow/session.py scripts/base_digest.py \
-                              $(DIGEST_COMMITTED) $(ECO1_STAMP)
-	@$(MAKE) --no-print-directory base-digest
+# The rebuilt GDS must match the released layer digest, and the base digest
+# is written anew from the rebuilt layout for the script to compare with the
+# released one before any edit
+$(ECO1_DIR)/eco1_patched.def: $(ECO1_BASE_DEF) $(RELEASE_GDS) flow/eco1.py flow/session.py scripts/base_digest.py \
+                              $(DIGEST_COMMITTED) $(LAYER_DIGEST_COMMITTED) $(ECO1_STAMP)
+	@$(MAKE) --no-print-directory check-layer-digest RELEASE_GDS=$(FLOW_DIR)/13_final.gds
+	@$(MAKE) --no-print-directory base-digest DIGEST_DEF=$(ECO1_BASE_DEF) DIGEST_BUILT=$(ECO1_BASE_DIGEST)
 	@mkdir -p $(ECO1_DIR)/logs
 	@echo "eco1: spares and rewiring"
 	@$(call LAYOUT_PYTHON,flow/eco1.py,$(ECO1_DIR)/logs/eco1_patch.log) > $(ECO1_DIR)/reports/eco1_patch.txt \
@@ -185,3 +188,29 @@ $(ECO1_HANDOFF_DIR)/$(DESIGN)_pins.csv: $(FLOW_DIR)/$(DESIGN)_pins.csv
 
 $(ECO1_HANDOFF_DIR)/$(DESIGN).%: $(ECO1_DIR)/13_final.%
 	@mkdir -p $(@D) && cp $< $@
+
+# ==============================================================================
+# Own checks on the release 1.2 layout
+# ==============================================================================
+
+# The block's own scripts, each on the ECO's files. The spare check takes the
+# list of used spares, and the base digest must still match: the ECO moves no
+# cell.
+ECO1_CHECK_DIR = build/checks_eco1
+ECO1_CHECK_TARGETS = check-clock-tree check-layers check-utilization check-spares-eco check-scan-shift check-reset \
+                     check-timing-models check-base-digest check-masks check-net-wiring
+ECO1_CHECK_VARS = CHECK_DIR=$(ECO1_CHECK_DIR) CHECK_DEF=$(ECO1_DIR)/13_final.def CHECK_SPEF=$(ECO1_DIR)/13_final.spef \
+                  CHECK_GDS=$(ECO1_DIR)/13_final.gds CHECK_NETLIST=$(ECO1_DIR)/13_final.v \
+                  CHECK_SYNTH=$(ECO1_DIR)/13_final.v CHECK_RTL="$(ECO1_RTL)" \
+                  DIGEST_DEF=$(ECO1_DIR)/13_final.def DIGEST_BUILT=$(ECO1_DIR)/reports/base.digest \
+                  MODEL_CHECK_NETLIST=$(ECO1_DIR)/13_final.v MODEL_CHECK_SPEF=$(ECO1_DIR)/13_final.spef \
+                  $(foreach view,func_SS func_FF shift_SS shift_FF,MODEL_CHECK_MODEL_$(view)=$(ECO1_HANDOFF_DIR)/$(DESIGN)$(ECO1_MODEL_$(view)).lib) \
+                  ECO_CHECK_DIR=$(ECO1_CHECK_DIR) CHECK_TARGETS="$(ECO1_CHECK_TARGETS)"
+ECO1_MODEL_func_SS  = _ss
+ECO1_MODEL_func_FF  = _ff
+ECO1_MODEL_shift_SS = _shift_ss
+ECO1_MODEL_shift_FF = _shift_ff
+
+.PHONY: eco1-own-checks
+eco1-own-checks: $(ECO1_STAMP) $(ECO1_DIR)/13_final.gds $(ECO1_HANDOFF_FILES)
+	@$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)

@@ -33,7 +33,7 @@ def log(message):
 # Base layout, checked against the released digest
 # ==============================================================================
 
-if base_digest.compare(env["DIGEST_COMMITTED"], env["DIGEST_BUILT"]) != 0:
+if base_digest.compare(env["DIGEST_COMMITTED"], env["ECO1_BASE_DIGEST"]) != 0:
     fail("the rebuilt base differs from the released digest; nothing was edited")
 
 tech, design = open_design()
