@@ -36,7 +36,8 @@ help:
 	@echo "make handoff-update  the committed views in handoff/ from the built ones"
 	@echo "make own-checks the project's own sign-off scripts on the final layout"
 	@echo "make base-digest-update  the committed base-layer digest from the built layout (a release only)"
-	@echo "make signoff    the whole flow to GDS, the own scripts and the full sign-off"
+	@echo "make signoff    the whole flow to GDS, the own scripts and the full sign-off, of 1.1 and of the 1.2 ECO"
+	@echo "make eco1-signoff  the release 1.2 ECO on the built 1.1 layout, its own scripts and its sign-off"
 	@echo "make drc-windows DRC_WINDOWS_SEEDS='1 2 ...'  seeded sign-off DRC runs and the windows they read"
 	@echo "make model      Murphi models (outside CI)"
 
@@ -51,10 +52,12 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # Every stage to GDS, the hand-off views, the final proof and the project's own
-# scripts, then the whole sign-off run. The run's verdict is its last line.
+# scripts, then the whole sign-off run of release 1.1, and the same for the
+# release 1.2 ECO on that layout. Each run's verdict is its last line.
 signoff: layout handoff equiv-final power-sources-check
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/price_index
+	$(MAKE) --no-print-directory eco1-signoff
 
 # The same, recording the main figures into runs/signoff.csv
 signoff-record: layout handoff equiv-final
@@ -67,7 +70,7 @@ signoff-early: $(FLOW_DIR)/6_place.def
 # Continuous integration
 # ==============================================================================
 
-CI_STEPS = cases-check signoff-function place check-floorplan power-sources-check equiv signoff-early
+CI_STEPS = cases-check signoff-function eco1-function place check-floorplan power-sources-check equiv signoff-early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

@@ -455,6 +455,56 @@ difference, naming the tools, kit files or rows concerned. It runs in ``make
 signoff``, and an ECO flow runs it before any edit. Pins, nets and special nets
 are not in the digest.
 
+6.7 Removal-flag ECO (release 1.2)
+-----------------------------------
+
+Release 1.2 gives record bit 112 its meaning (Price-Level Index Engine:
+Interface, section 5.1) as a metal-only ECO on the base layers of release 1.1.
+The RTL change adds the stage-D register ``d_insert``, loaded from ``c_insert``
+in phase 3 on the ungated clock like ``d_look``, and sets bit 112 of the record
+to ``top_of_book & (d_status == 0) & ~d_insert``. It is a patch in ``eco/eco1/``
+that make applies to a copy of the released sources in ``build/eco1/src``, with
+the reference model, the testbench and the case generator patched the same way.
+The released RTL, testbench, cases and flow scripts stay as they are, so that
+make rebuilds the 1.1 database.
+
+The released database already holds most of the change. Synthesis kept
+``hold_record[114:112]`` as flops with D on their own TIELO cells, and
+``tob_data[112]`` already takes ``send & hold_record[112]``. The ECO uses seven
+spares of the cluster nearest ``hold_record[112]``, as the table below gives.
+No hold buffer was needed.
+
+.. table:: Spares used by release 1.2
+
+   ======================  ============================================================
+   Spare                   Function
+   ======================  ============================================================
+   SDFHx1                  ``d_insert``, on the ungated clock and on its scan chain
+   AOI22x1                 recirculation mux: phase 3 selects ``c_insert``, else holds
+   NAND2x1, NAND2x1        ``d_status[2] | d_status[1]``, ``d_status[0] | d_insert``
+   NOR2x1                  status 0 and no insert
+   NOR2x1                  top of book, from the kind bits
+   AO21x1                  the flag into ``hold_record[112]``, with B on its tie
+   ======================  ============================================================
+
+``flow/eco1.py`` works on the DEF of the rebuilt 1.1 layout. It first compares
+the rebuilt base with ``handoff/price_index_base.digest`` (after ``make`` has
+compared the rebuilt GDS with ``handoff/price_index_layers.digest``), then
+finds each register by its RTL name and the phase-3 selects on ``d_look``'s mux,
+rewires the spares, moves the D of ``hold_record[112]`` from its TIELO to the
+flag, and writes the used spares and the touched nets. The TIELO stays placed
+on its own net with no load. In a scratch layout (``flow/eco1_hold.py``) every
+other net becomes special wiring with its own shapes, so that the router
+(``flow/eco1_route.tcl``) routes the touched nets around them on M2 to M7 and
+moves nothing else. Their new wiring is then read into the released database
+(``flow/eco1_splice.tcl``), where dont_touch is cleared on the used spares
+alone, so every untouched net keeps the wiring and the parasitics of 1.1. No
+cell is added, removed, moved or resized.
+
+The vias that land on the cells' M1 pins carry their own M1 enclosure, so the
+masks of release 1.2 are M1 to M5 and V1 to V4 (run R18). Every layer below
+M1, every cell's own layout and V5, M6, V6 and M7 are those of release 1.1.
+
 7 Budgets
 =========
 

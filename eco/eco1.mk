@@ -214,3 +214,30 @@ ECO1_MODEL_shift_FF = _shift_ff
 .PHONY: eco1-own-checks
 eco1-own-checks: $(ECO1_STAMP) $(ECO1_DIR)/13_final.gds $(ECO1_HANDOFF_FILES)
 	@$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
+
+# Pictures of the release 1.2 layout, by the release 1.1 script
+$(ECO1_DIR)/reports/13_final.png: $(ECO1_DIR)/13_final.def $(POWER_SOURCES) flow/picture.tcl
+	@echo "eco1: final picture"
+	@FLOW_DIR=$(ECO1_DIR) PICTURE_STAGE=13_final $(call LAYOUT_TCL,flow/picture.tcl,$(ECO1_DIR)/logs/final_picture.log) > /dev/null \
+	  || { tail -20 $(ECO1_DIR)/logs/final_picture.log; exit 1; }
+
+eco1-layout: $(ECO1_DIR)/reports/13_final.png
+
+# ==============================================================================
+# Sign-off of release 1.2
+# ==============================================================================
+
+.PHONY: eco1-equiv-final eco1-signoff eco1-signoff-record
+
+# The ECO's routed netlist against the patched RTL, by the release 1.1 proof
+eco1-equiv-final: $(ECO1_DIR)/13_final.v $(ECO1_DIR)/1_synth.v
+	@echo "eco1: equivalence of the final netlist"
+	@bash tools/equiv.sh $(ECO1_DIR)/equiv_final $(ECO1_DIR)/13_final.v $(ECO1_DIR)/1_synth/stages $(DESIGN) \
+	  "$(SS_LIBS) $(MACRO_LIBS)" "$(EQUIV_REMOVED_PORTS)" $(ECO1_RTL)
+
+eco1-signoff: eco1-layout eco1-handoff eco1-synth eco1-equiv-final
+	$(MAKE) --no-print-directory eco1-own-checks
+	signoff run $(ECO1_CONFIG) --out $(SIGNOFF_DIR)/price_index_eco1
+
+eco1-signoff-record: eco1-layout eco1-handoff eco1-synth
+	signoff run $(ECO1_CONFIG) --record --out $(SIGNOFF_DIR)/price_index_eco1
