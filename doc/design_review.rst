@@ -129,15 +129,15 @@ release 1.1, and the first ECO's own sign-off judges them.
                       and the metal masks fit no wafer of the    fails before any ECO edit.
                       release.
    SC-3   serious     An ECO flop into a REC bank's write        Three BUFx2 a cluster as delay; an ECO path  mix held by check-spares; hold of the
-                      enable through one spare gate misses       into a macro pin joins ahead of the          first ECO's own sign-off at SS and FF
-                      hold at FF by about 15 ps before skew.     existing hold buffers.                       (release 1.2, not yet run)
+                      enable through one spare gate misses       into a macro pin joins ahead of the          release 1.2 sign-off at SS and FF, run
+                      hold at FF by about 15 ps before skew.     existing hold buffers.                       R18 (no ECO path into a macro)
    SC-4   serious     A spare register with scan enable and      The spare flop is a sink of the nearest      check-scan-shift through 8 chains of
                       scan input tied is on no chain, so full    ungated leaf and is stitched into the        588 flops, run R11; check-spares
                       scan is lost while the shift check still   nearest chain with D tied low.               (every spare flop on a chain and on
                       passes.                                                                                 the ungated clock)
-   SC-5   serious     An ECO register with an enable has no      The flop holds its value through a           mix held by check-spares; equivalence
-                      clock gate in the database, and the mix    recirculation mux on D (AOI22 and INV)       of the first ECO's own sign-off
-                      has no ICG.                                from an ungated leaf.                        (release 1.2, not yet run)
+   SC-5   serious     An ECO register with an enable has no      The flop holds its value through a           mix held by check-spares; equiv and rtl
+                      clock gate in the database, and the mix    recirculation mux on D (AOI22 and INV)       of the release 1.2 sign-off, run R18
+                      has no ICG.                                from an ungated leaf.                        (``d_insert`` on a spare flop)
    SC-6   minor       The cluster count was wrong, XOR2xp5 is    XOR2x1; inputs tied before dont_touch,       specification, section 6.5;
                       a don't-use cell, odb refuses to rewire    spare flops left free, an ECO clears         check-spares in make signoff
                       a dont_touch instance, and the CI          dont_touch only on the spares it uses;
@@ -148,7 +148,40 @@ release 1.1, and the first ECO's own sign-off judges them.
 The corrected count of SC-6 (17 cells a cluster) is itself off by one: the
 plan's table adds up to 16 cells, which the specification uses.
 
-4 Recomputed figures
+4 Review of the removal-flag ECO
+================================
+
+Release 1.2 (specification, section 6.7) is a change of function made on the
+released database, so the plan for it went through the same review, on the
+requirements and the whole plan, with the released RTL, interface and netlist
+for facts. Its findings are in the table below.
+
+.. table:: Findings on the removal-flag ECO
+
+   =====  ==========  =========================================  ===========================================  ========================================
+   Id     Severity    Failing case                               Fix                                          Covered by
+   =====  ==========  =========================================  ===========================================  ========================================
+   EC-1   serious     The spare check of release 1.1 fails       The ECO lists the spares that it used; the   check-spares-eco in make signoff, run
+                      every spare that the ECO wires, since      spare check on the ECO layout leaves them    R18; check-spares-eco-bad fails on a
+                      its inputs leave the ties, its output      out of the tie, open-output and D-low        list without the used spare flop
+                      drives a load and its flop D is no         tests, counts them, and still checks the
+                      longer low.                                rest and the reach.
+   EC-2   serious     The base digest reads placement only. A    A hash of every layer of the released 1.1    check-layer-digest before the ECO,
+                      routing change after 1.1 leaves it         GDS is committed; the rebuilt GDS must       check-masks on the 1.2 GDS, run R18;
+                      equal, while a mask that the comparison    match it before the ECO runs, and every      check-layer-digest-bad and
+                      calls reused differs from the released     layer called unchanged must match it.        check-masks-bad fail on a moved cell,
+                      one.                                                                                    a moved wire and a shape on M8
+   EC-3   serious     Rerouting the touched nets in place        Every untouched net, clocks included, is     check-net-wiring (24,789 nets equal,
+                      moves neighbouring nets and clock          held as special wiring in a scratch          18 touched), run R18;
+                      trunks, so every metal mask changes and    layout; the touched nets are routed around   check-net-wiring-bad fails on one
+                      the clock arcs leave those that the chip   it and read into the released database.      shifted segment; clock tree arcs of the
+                      was balanced to.                                                                        1.2 models against 1.1's, run R18
+   EC-4   minor       Committing the 1.2 views in handoff/       The 1.2 views go to handoff/eco1/, with      rebuilt checks of both configurations
+                      breaks the 1.1 sign-off, and keeping       the ECO configuration's own rebuilt          in make signoff, run R18
+                      1.1's fails the ECO's once an arc moves.   entries.
+   =====  ==========  =========================================  ===========================================  ========================================
+
+5 Recomputed figures
 ====================
 
 The reviewers also recomputed the following figures and found that they hold:

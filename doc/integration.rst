@@ -40,6 +40,15 @@ one it rebuilds. GDS, netlist and parasitics are build outputs only.
    Parasitics                (not committed)                    price_index.spef
    ========================  =================================  ==============================
 
+Release 1.2 (section 8) has its own set of the same views, written from its
+database by ``make eco1-handoff`` into ``build/eco1/handoff/`` and committed
+in ``handoff/eco1/``, while ``handoff/`` keeps the views of release 1.1. The
+LEF abstract and the pin order of 1.2 equal those of 1.1 byte for byte. The
+clock tree arcs of its timing models differ from 1.1's by at most 0.01 ps, so a
+chip balanced to 1.1 needs no new clock balancing (run R18). Its SDC views
+differ only in the register that the port budgets take as reference, whose
+clock arrival equals that of 1.1's within 0.01 ps.
+
 Each Liberty model is written in a session of its own with one mode and one
 corner loaded, so that the fast model never takes the slow clock-to-output. The
 models come from the constraints of their mode without ``set_driving_cell``,
@@ -203,7 +212,7 @@ RVT. The clusters stand in lines on a 25 um pitch down the west and east bands
 and the three channels (two staggered lines in the channel between the leaf
 columns), in the strips south of the columns and under the root column, so
 that every logic cell lies within 30 um of a cluster. ``build/flow/reports/spares.txt``
-lists each cluster's place, and the layout picture in ``runs/`` shows them.
+lists each cluster's place, and the picture ``runs/spares.png`` shows them.
 
 The spares change no port, arc or function of the block. Their gate inputs are
 tied by the cluster's tie cells and their outputs are open, so they draw leakage
@@ -222,6 +231,17 @@ flow rebuilds the base with ``make`` and runs ``make check-base-digest``, which
 compares it with ``handoff/price_index_base.digest``: tool versions, kit file
 hashes and a SHA-256 of every placement row. A rebuild that differs fails there,
 because metal masks made on another base fit no wafer of the release.
+
+Release 1.2 is the first such ECO. It gives record bit 112 its meaning, the
+removal flag of Price-Level Index Engine: Interface, section 5.1, which reads 0
+in every record of releases 1.0 and 1.1. Ports, pins, latency, throughput and
+every other field are unchanged. It uses seven spares of cluster 26 (the flop,
+the AOI22, both NAND2, both NOR2 and the AO21), adds, moves, removes and
+resizes no cell, and reroutes 18 nets over about 200 um on M2 to M5. The masks
+that change are M1 to M5 and V1 to V4: the vias onto the cells' M1 pins carry
+their own M1 enclosures. Every layer below M1 and V5, M6, V6 and M7 are those
+of release 1.1, so a 1.2 wafer takes the base and upper masks of 1.1 (run R18).
+The other 49 spare flops and 644 spare gates stay free for later ECOs.
 
 9 Known limits
 ==============

@@ -9,11 +9,13 @@ Price-Level Index Engine: Runs
 
 Every run that decided something has a record beside this file. The table below
 gives the stage each run reached and its main figures. Setup WNS is at SS in
-func mode and hold at the worst corner. layout.png is the final layout as
-flow/picture.tcl draws it, with the SRAM macros and the 50 spare cell clusters,
-and grid.png the final power grid (M5 to M7 straps of VDD and VSS) with the
-feed points, VDD as dots and VSS as squares, as the same script draws it. Both
-are taken from the layout of run R11, which release 1.1 rebuilds exactly.
+func mode and hold at the worst corner. layout.png is the routed layout of
+release 1.2 (M4 wiring over the SRAM macros) as flow/picture.tcl draws it
+small, from the layout of run R18. spares.png shows the SRAM macros and the 50
+spare cell clusters, and grid.png the final power grid (M5 to M7 straps of VDD
+and VSS) with the feed points, VDD as dots and VSS as squares, as the same
+script draws them from the layout of run R11, which release 1.1 rebuilds
+exactly and release 1.2 leaves as it is.
 signoff.csv is written by the sign-off command's ``--record`` option in run
 R11, and r13_drc_windows.txt by ``scripts/drc_windows.py`` (``make
 drc-windows``) in run R13.
