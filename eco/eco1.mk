@@ -74,7 +74,7 @@ $(ECO1_DIR)/eco1_patched.def: $(ECO1_BASE_DEF) $(RELEASE_GDS) flow/eco1.py flow/
                               $(DIGEST_COMMITTED) $(LAYER_DIGEST_COMMITTED) $(ECO1_STAMP)
 	@$(MAKE) --no-print-directory check-layer-digest RELEASE_GDS=$(FLOW_DIR)/13_final.gds
 	@$(MAKE) --no-print-directory base-digest DIGEST_DEF=$(ECO1_BASE_DEF) DIGEST_BUILT=$(ECO1_BASE_DIGEST)
-	@mkdir -p $(ECO1_DIR)/logs
+	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
 	@echo "eco1: spares and rewiring"
 	@$(call LAYOUT_PYTHON,flow/eco1.py,$(ECO1_DIR)/logs/eco1_patch.log) > $(ECO1_DIR)/reports/eco1_patch.txt \
 	  || { tail -20 $(ECO1_DIR)/reports/eco1_patch.txt $(ECO1_DIR)/logs/eco1_patch.log; exit 1; }
@@ -104,7 +104,7 @@ $(ECO1_DIR)/eco1_touched.def: $(ECO1_DIR)/eco1_scratch_routed.def $(ECO1_DIR)/ec
 	@python3 flow/eco1_splice.py > $(ECO1_DIR)/reports/eco1_splice.txt 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/reports/eco1_splice.txt; exit 1; }
 
-$(ECO1_DIR)/eco1_spliced.odb: $(ECO1_DIR)/eco1_touched.def $(ECO1_BASE_ODB) flow/eco1_splice.tcl $(COMMON_TCL)
+$(ECO1_DIR)/12_eco.odb: $(ECO1_DIR)/eco1_touched.def $(ECO1_BASE_ODB) flow/eco1_splice.tcl $(COMMON_TCL)
 	@echo "eco1: splice into the released database"
 	@$(call ECO1_ROUTER,flow/eco1_splice.tcl,$(ECO1_DIR)/logs/eco1_splice.log) > /dev/null \
 	  || { tail -20 $(ECO1_DIR)/logs/eco1_splice.log; exit 1; }
@@ -113,15 +113,16 @@ $(ECO1_DIR)/eco1_spliced.odb: $(ECO1_DIR)/eco1_touched.def $(ECO1_BASE_ODB) flow
 # Release 1.2 layout
 # ==============================================================================
 
-ECO1_FINAL_INPUT ?= eco1_spliced
-export ECO1_FINAL_INPUT
-export ECO1_CHAIN_LIST = $(REPORT_DIR)/scan_chains.tsv
+# The release 1.1 final stage serves unchanged: it reads the spliced database
+# and the chain list from the ECO's folder, writes the layout, netlist and
+# parasitics there, and runs the same checks
+$(ECO1_DIR)/reports/scan_chains.tsv: $(REPORT_DIR)/scan_chains.tsv
+	@mkdir -p $(@D) && cp $< $@
 
-$(ECO1_DIR)/13_final.def: $(ECO1_DIR)/$(ECO1_FINAL_INPUT).odb flow/eco1_final.tcl $(COMMON_TCL) $(FUNC_SDC)
+$(ECO1_DIR)/13_final.def: $(ECO1_DIR)/12_eco.odb $(ECO1_DIR)/reports/scan_chains.tsv flow/final.tcl $(COMMON_TCL) $(FUNC_SDC)
 	@echo "eco1: final layout and checks"
-	@ECO1_SPARES_USED="$$(grep -v '^#' $(ECO1_DIR)/reports/spares_used.txt)" \
-	  $(call ECO1_ROUTER,flow/eco1_final.tcl,$(ECO1_DIR)/logs/eco1_final.log) > /dev/null \
-	  || { tail -20 $(ECO1_DIR)/logs/eco1_final.log; exit 1; }
+	@$(call ECO1_ROUTER,flow/final.tcl,$(ECO1_DIR)/logs/13_final.log) > /dev/null \
+	  || { tail -20 $(ECO1_DIR)/logs/13_final.log; exit 1; }
 
 $(ECO1_DIR)/13_final.odb $(ECO1_DIR)/13_final.v $(ECO1_DIR)/13_final.spef $(ECO1_DIR)/13_final.sdc: $(ECO1_DIR)/13_final.def ;
 

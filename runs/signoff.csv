@@ -17,3 +17,21 @@ price_index,setup_slack_ns,0.080491
 price_index,synth_cells,17618
 price_index,timed_endpoints,23590
 price_index,wire_length_um,405339
+price_index_eco1,bench_cycles,13890
+price_index_eco1,bench_cycles_per_update,4
+price_index_eco1,bench_latency_cycles,20
+price_index_eco1,bench_window_end_ns,17205.5
+price_index_eco1,bench_window_start_ns,2311.1
+price_index_eco1,cell_area_um2,3607.7
+price_index_eco1,core_area_um2,46727
+price_index_eco1,die_area_um2,48653.5
+price_index_eco1,excepted_endpoints,0
+price_index_eco1,exceptions,4
+price_index_eco1,hold_slack_ns,0.013098
+price_index_eco1,latency_spread_cycles,0
+price_index_eco1,period_ns,1.2412
+price_index_eco1,power_mw,144.654
+price_index_eco1,setup_slack_ns,0.080491
+price_index_eco1,synth_cells,17611
+price_index_eco1,timed_endpoints,23594
+price_index_eco1,wire_length_um,405432

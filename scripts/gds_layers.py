@@ -5,13 +5,13 @@
 # ------------------------------------------------------------------------------
 
 import argparse
-import hashlib
 import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
+from base_digest import sha256_file, sha256_text as sha256_lines
 
 HEADER = [
     "# Layer digest of the final GDS",
@@ -38,21 +38,6 @@ SHOWN = 10
 class DigestError(Exception):
     pass
 
-
-def sha256_lines(lines):
-    hasher = hashlib.sha256()
-    for line in lines:
-        hasher.update(line.encode("utf-8"))
-        hasher.update(b"\n")
-    return hasher.hexdigest()
-
-
-def sha256_file(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
 
 
 # ==============================================================================
