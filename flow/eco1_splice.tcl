@@ -119,4 +119,5 @@ foreach entry [split $text ";"] {
 }
 puts "eco1 splice: $count nets spliced into the released database"
 
-save_stage eco1_spliced
+# Saved under the name of the release 1.1 stage that the final stage reads
+save_stage 12_eco
