@@ -5,10 +5,11 @@
 # ------------------------------------------------------------------------------
 
 import argparse
-import hashlib
 import os
 import sys
 from concurrent.futures import ProcessPoolExecutor
+
+from base_digest import sha256_text
 
 # Options that stay inside one wiring path of a net; every other '+' opens a
 # new option of the net
@@ -19,14 +20,6 @@ SHOWN = 10
 
 class WiringError(Exception):
     pass
-
-
-def digest(items):
-    hasher = hashlib.sha256()
-    for item in items:
-        hasher.update(item.encode("utf-8"))
-        hasher.update(b"\n")
-    return hasher.hexdigest()
 
 
 def plain(name):
@@ -195,7 +188,7 @@ def read_def(path, keep=frozenset()):
                 table = layout["nets"] if section == "NETS" else layout["special"]
                 if name in table:
                     raise WiringError(f"{path}:{start}: second statement of net {name}")
-                table[name] = (digest(connections), digest(options), digest(paths), len(paths),
+                table[name] = (sha256_text(connections), sha256_text(options), sha256_text(paths), len(paths),
                                sum(path_length(text) for text in paths))
                 if name in keep:
                     layout["kept"][name] = (connections, options, paths)
