@@ -7,6 +7,9 @@
 # tools/equiv.sh WORK_DIR NETLIST STAGES_DIR TOP "LIBERTY FILES" "REMOVED PORTS" RTL_FILES..
 # Only exit 0 is a proof; eqcheck's 2 (no answer) fails here too. The removed
 # ports are outputs that scan adds (scan_out), taken off both designs.
+# EQUIV_REGISTERS may name a file of lines 'INSTANCE REGISTER': spare flops of
+# the netlist that stand for registers of the RTL, whose instance names are
+# looked up in the synthesized netlist EQUIV_SYNTH_NETLIST.
 
 set -euo pipefail
 
@@ -41,11 +44,28 @@ gatesyn ref --top "$top" "${lib_args[@]}" "${port_args[@]}" -o "$work/in/ref.v" 
 # function, and without the removed ports
 # ==============================================================================
 
-python3 - "$netlist" "$work/in/net.v" "$top" $removed <<'EOF'
+python3 - "$netlist" "$work/in/net.v" "$top" "${EQUIV_REGISTERS:-}" "${EQUIV_SYNTH_NETLIST:-}" $removed <<'EOF'
 import re, sys
-source, target, top, removed = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+source, target, top, registers, synthesized, removed = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], sys.argv[6:]
 text = open(source).read()
 text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$\n?", "", text, flags=re.M)
+
+# A spare flop that an ECO wired as an RTL register takes that register's
+# instance name from the synthesis of the patched RTL, since eqcheck finds no
+# partner for it under its spare name
+if registers:
+    golden = open(synthesized).read()
+    for line in open(registers):
+        if not line.strip() or line.startswith("#"):
+            continue
+        instance, register = line.split()[:2]
+        names = set(re.findall(r"^\s*\w+\s+\\(" + re.escape(register) + r"\$\S*)\s*\(", golden, flags=re.M))
+        if len(names) != 1:
+            sys.exit(f"equiv: register {register} has {len(names)} flops in {synthesized}")
+        name = "\\" + names.pop() + " "
+        text, count = re.subn(r"^(\s*\w+\s+)" + re.escape(instance) + r"(\s*\()", lambda m: m.group(1) + name + m.group(2), text, flags=re.M)
+        if count != 1:
+            sys.exit(f"equiv: no instance {instance} in {source}")
 header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, flags=re.M | re.S)
 if not header:
     sys.exit(f"equiv: no module {top} in {source}")
