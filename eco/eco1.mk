@@ -79,7 +79,8 @@ $(ECO1_DIR)/eco1_patched.def: $(ECO1_BASE_DEF) $(RELEASE_GDS) flow/eco1.py flow/
 	@$(call LAYOUT_PYTHON,flow/eco1.py,$(ECO1_DIR)/logs/eco1_patch.log) > $(ECO1_DIR)/reports/eco1_patch.txt \
 	  || { tail -20 $(ECO1_DIR)/reports/eco1_patch.txt $(ECO1_DIR)/logs/eco1_patch.log; exit 1; }
 
-$(ECO1_DIR)/reports/spares_used.txt $(ECO1_DIR)/reports/nets_touched.txt: $(ECO1_DIR)/eco1_patched.def ;
+$(ECO1_DIR)/reports/spares_used.txt $(ECO1_DIR)/reports/nets_touched.txt $(ECO1_DIR)/reports/registers.txt: \
+  $(ECO1_DIR)/eco1_patched.def ;
 
 $(ECO1_DIR)/eco1_scratch.def: $(ECO1_DIR)/eco1_patched.def flow/eco1_hold.py
 	@echo "eco1: untouched nets held"
@@ -231,9 +232,10 @@ eco1-layout: $(ECO1_DIR)/reports/13_final.png
 .PHONY: eco1-equiv-final eco1-signoff eco1-signoff-record
 
 # The ECO's routed netlist against the patched RTL, by the release 1.1 proof
-eco1-equiv-final: $(ECO1_DIR)/13_final.v $(ECO1_DIR)/1_synth.v
+eco1-equiv-final: $(ECO1_DIR)/13_final.v $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/reports/registers.txt
 	@echo "eco1: equivalence of the final netlist"
-	@bash tools/equiv.sh $(ECO1_DIR)/equiv_final $(ECO1_DIR)/13_final.v $(ECO1_DIR)/1_synth/stages $(DESIGN) \
+	@EQUIV_REGISTERS=$(ECO1_DIR)/reports/registers.txt EQUIV_SYNTH_NETLIST=$(ECO1_DIR)/1_synth.v \
+	  bash tools/equiv.sh $(ECO1_DIR)/equiv_final $(ECO1_DIR)/13_final.v $(ECO1_DIR)/1_synth/stages $(DESIGN) \
 	  "$(SS_LIBS) $(MACRO_LIBS)" "$(EQUIV_REMOVED_PORTS)" $(ECO1_RTL)
 
 eco1-signoff: eco1-layout eco1-handoff eco1-synth eco1-equiv-final

@@ -272,6 +272,9 @@ with open(os.path.join(report_dir, "spares_used.txt"), "w", encoding="utf-8") as
     out.write("# Spares that release 1.2 uses, written by flow/eco1.py\n")
     for inst in used:
         out.write(inst.getName() + "\n")
+with open(os.path.join(report_dir, "registers.txt"), "w", encoding="utf-8") as out:
+    out.write("# Spare flops that stand for registers of the patched RTL, written by flow/eco1.py\n")
+    out.write(f"{insert_flop.getName()} u_ingress.d_insert\n")
 with open(os.path.join(report_dir, "nets_touched.txt"), "w", encoding="utf-8") as out:
     out.write("# Nets whose pins release 1.2 changes, written by flow/eco1.py\n")
     for name in sorted(touched):
