@@ -16,9 +16,10 @@ spare cell clusters, and grid.png the final power grid (M5 to M7 straps of VDD
 and VSS) with the feed points, VDD as dots and VSS as squares, as the same
 script draws them from the layout of run R11, which release 1.1 rebuilds
 exactly and release 1.2 leaves as it is.
-signoff.csv is written by the sign-off command's ``--record`` option in run
-R11, and r13_drc_windows.txt by ``scripts/drc_windows.py`` (``make
-drc-windows``) in run R13.
+signoff.csv is written by the sign-off command's ``--record`` option, its rows
+of ``price_index`` in run R11 and those of ``price_index_eco1`` on the build
+that run R18 repeated, and r13_drc_windows.txt and r17_eco1_drc_windows.txt by
+``scripts/drc_windows.py`` (``make drc-windows``) in runs R13 and R17.
 
 .. table:: Runs
 
@@ -58,4 +59,9 @@ drc-windows``) in run R13.
    R16  sign-off from a clean     +80.5 ps     0        +12.6 ps    0                 0      as R14
         checkout after release                          (FF)
         1.1, PASS
+   R17  sign-off DRC of 3 draws   --           --       --          --                0      6 of 6 windows of the ECO's
+        on the 1.2 layout                                                                    nets read
+   R18  release 1.2: ECO, both    +80.5 ps     0        +13.1 ps    0                 0      as R14; 7 spares used,
+        sign-offs and release                           (FF)                                 18 nets rerouted, 0 cells
+        bars, PASS                                                                           changed
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================
