@@ -253,6 +253,10 @@ The other 49 spare flops and 644 spare gates stay free for later ECOs.
 - The sign-off DRC reads a sample of 107 of the die's 532 windows a run. Run R13
   read every window of the release 1.1 layout at least once over 186 runs, with
   no judged marker; no single run reads them all.
+- Release 1.2 adds two markers of the stock rule M4.S.3 (tip-to-tip spacing)
+  in DRC window 18,13, between a new M4 via pad of net ``net2003`` and a via pad
+  of the VDD grid. The sign-off does not judge that rule, which stock blocks
+  break too, and the router does not model it (run R17).
 - The kit has no antenna rules and no device-level LVS deck. LVS compares the
   pins of every instance with the database.
 - The LEF abstract obstructs the whole die on M1 to M7, as section 3 says.
