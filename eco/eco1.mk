@@ -44,6 +44,13 @@ $(ECO1_STAMP): $(ECO1_PATCHES) $(ECO1_BASE_FILES)
 eco1-function: $(ECO1_STAMP)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/eco1_function
 
+# The formal proofs of the surviving mutants, on the patched copy. Its draws
+# left the released RTL's survivors, among them c_insert inverted, whose
+# reader is now d_insert. Outside CI, like make formal-mutants.
+.PHONY: formal-mutants-eco1
+formal-mutants-eco1: $(ECO1_STAMP)
+	$(MAKE) --no-print-directory formal-mutants FORMAL_DIR=build/formal_eco1 FORMAL_RTL=$(ECO1_SRC)/rtl
+
 # ==============================================================================
 # Patched RTL synthesised with the released settings, for equivalence
 # ==============================================================================

@@ -271,8 +271,10 @@ commit in 314 s, with the summary line ``ci: 8 passed, 0 failed``.
   scan_mode at 0. The final proof of the 1.2 netlist pairs the spare flop with
   ``u_ingress.d_insert`` by name; without that, it ends with no answer.
 - The mutant check of the patched copy counted two survivors (28 of 30 on the
-  default draw, 28 of 30 on seed 3), none on the ECO's new lines. The survivor
-  of seed 3 on ``c_insert`` was proved unobservable once, outside the
-  repository; ``make formal-mutants`` proves only the released RTL's survivors.
+  default draw, 28 of 30 on seed 3), none on the ECO's new lines. After this
+  run, ``make formal-mutants-eco1`` (commit after d59e808) proved all six
+  survivors of the released RTL's draws unobservable on the patched copy too,
+  ``c_insert`` inverted among them, and refuted the observable control, as
+  ``make formal-mutants`` still does on the released RTL.
 - dont_touch is not in the DEF, so no check reads it. The splice cleared it
   on the seven used spares of the released database and on no other cell.

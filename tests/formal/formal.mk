@@ -8,8 +8,9 @@
 
 .PHONY: formal-mutants
 
-FORMAL_DIR      := build/formal
-FORMAL_SOURCES  := $(wildcard rtl/*.sv) tests/formal/cells.sv tests/formal/miter_top.sv \
+FORMAL_DIR      ?= build/formal
+FORMAL_RTL      ?= rtl
+FORMAL_SOURCES  := $(wildcard $(FORMAL_RTL)/*.sv) tests/formal/cells.sv tests/formal/miter_top.sv \
                    tests/formal/miter.tcl tests/formal/miter.sby tests/formal/mutate.py
 
 # Survivors of the sign-off draws that no port sequence can reveal
@@ -34,8 +35,8 @@ formal-mutants: $(addprefix formal-mutant-,$(FORMAL_MUTANTS)) \
 $(FORMAL_DIR)/%/miter.il: $(FORMAL_SOURCES)
 	rm -rf $(FORMAL_DIR)/$*
 	mkdir -p $(FORMAL_DIR)/$*
-	python3 tests/formal/mutate.py $* --out $(FORMAL_DIR)/$*/rtl
-	MUTANT_RTL=$(FORMAL_DIR)/$*/rtl MITER=$@.part \
+	python3 tests/formal/mutate.py $* --rtl $(FORMAL_RTL) --out $(FORMAL_DIR)/$*/rtl
+	ORIGINAL_RTL=$(FORMAL_RTL) MUTANT_RTL=$(FORMAL_DIR)/$*/rtl MITER=$@.part \
 	  yosys -q -l $(FORMAL_DIR)/$*/miter.log -c tests/formal/miter.tcl > /dev/null
 	mv $@.part $@
 

@@ -3,9 +3,9 @@
 # Miter of the RTL against one mutated copy
 # -----------------------------------------------------------------------------
 
-# The mutated copy and the output file come from formal.mk
+# The RTL, the mutated copy and the output file come from formal.mk
 set cells    tests/formal/cells.sv
-set original [lsort [glob rtl/*.sv]]
+set original [lsort [glob $::env(ORIGINAL_RTL)/*.sv]]
 set mutated  [lsort [glob $::env(MUTANT_RTL)/*.sv]]
 
 # ==============================================================================

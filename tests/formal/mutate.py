@@ -111,16 +111,18 @@ MUTANTS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes a copy of rtl/ with one mutant.")
+    parser = argparse.ArgumentParser(description="Writes a copy of the RTL with one mutant.")
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl", default="rtl", help="folder of the RTL, from the repository root")
     arguments = parser.parse_args()
 
     mutant = MUTANTS[arguments.mutant]
+    source = os.path.join(ROOT, arguments.rtl)
     os.makedirs(arguments.out, exist_ok=True)
-    for name in sorted(os.listdir(os.path.join(ROOT, "rtl"))):
+    for name in sorted(os.listdir(source)):
         if name.endswith(".sv"):
-            shutil.copy(os.path.join(ROOT, "rtl", name), os.path.join(arguments.out, name))
+            shutil.copy(os.path.join(source, name), os.path.join(arguments.out, name))
 
     path = os.path.join(arguments.out, os.path.basename(mutant["file"]))
     with open(path) as handle:

@@ -86,11 +86,12 @@ Open, and weak points:
   carry their own M1 enclosures. No M1 wire or cell changes.
 - Two mutants of the default draw are counted as survivors by the sign-off
   check (28 of 30 caught), on the released and on the patched RTL. Neither can
-  be seen at the ports. The six survivors of the released RTL's draws have a
-  formal proof (`make formal-mutants`, run R03); the patched RTL's survivor
-  under seed 3 (`c_insert` inverted, whose only reader is now `d_insert`) was
-  proved equivalent once outside the repository, and that proof is not
-  committed.
+  be seen at the ports. The six survivors of the draws of the default and of
+  seeds 3 and 4 have a formal proof from reset that no output or macro pin
+  changes, on the released RTL (`make formal-mutants`, run R03) and on the
+  patched copy (`make formal-mutants-eco1`, 6 proved and the observable control
+  refuted, about 11 minutes on 4 cores), among them `c_insert` inverted, which
+  `d_insert` now reads. The proofs hold the scan pins low.
 - The project's own proof of the 1.2 netlist against the patched RTL pairs the
   spare flop with `u_ingress.d_insert` by name, from the register list that the
   ECO writes; without it the proof finds no partner for the flop and ends with
@@ -150,8 +151,9 @@ placed netlist equal to the RTL, and runs the early sign-off on the placed DEF.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, runs the project's own scripts and the full sign-off, and then
 does the same for the release 1.2 ECO on that layout (`make eco1-signoff`).
-`make model` runs the Murphi models and `make formal-mutants` the mutant proofs
-(both outside CI).
+`make model` runs the Murphi models, and `make formal-mutants` and
+`make formal-mutants-eco1` the mutant proofs on the released RTL and on the
+patched copy (all outside CI).
 
 ## Tools
 
