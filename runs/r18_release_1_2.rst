@@ -272,7 +272,7 @@ commit in 314 s, with the summary line ``ci: 8 passed, 0 failed``.
   ``u_ingress.d_insert`` by name; without that, it ends with no answer.
 - The mutant check of the patched copy counted two survivors (28 of 30 on the
   default draw, 28 of 30 on seed 3), none on the ECO's new lines. After this
-  run, ``make formal-mutants-eco1`` (commit after d59e808) proved all six
+  run, ``make formal-mutants-eco1`` (commit 7b67753) proved all six
   survivors of the released RTL's draws unobservable on the patched copy too,
   ``c_insert`` inverted among them, and refuted the observable control, as
   ``make formal-mutants`` still does on the released RTL.
