@@ -233,6 +233,25 @@ $(ECO1_DIR)/reports/13_final.png: $(ECO1_DIR)/13_final.def $(POWER_SOURCES) flow
 eco1-layout: $(ECO1_DIR)/reports/13_final.png
 
 # ==============================================================================
+# Layer digest of release 1.2
+# ==============================================================================
+
+# Written from the GDS of the release 1.2 sign-off, and compared with every
+# rebuild of that layout, as the release 1.1 layers are
+.PHONY: eco1-check-layer-digest eco1-check-layer-digest-bad eco1-layer-digest-update
+
+ECO1_LAYER_DIGEST = handoff/eco1/$(DESIGN)_layers.digest
+
+eco1-check-layer-digest: $(ECO1_DIR)/13_final.gds $(ECO1_LAYER_DIGEST)
+	@$(LAYER_DIGEST) compare --committed $(ECO1_LAYER_DIGEST) --gds $(ECO1_DIR)/13_final.gds --lyt $(CHECK_LAYER_MAP)
+
+eco1-check-layer-digest-bad: $(ECO1_DIR)/13_final.gds $(ECO1_LAYER_DIGEST)
+	$(call layer_digest_bad,$(ECO1_DIR)/13_final.gds,$(ECO1_LAYER_DIGEST),$(ECO_CHECK_BAD_DIR)/eco1_layers)
+
+eco1-layer-digest-update: $(ECO1_DIR)/13_final.gds
+	@$(LAYER_DIGEST) write --gds $(ECO1_DIR)/13_final.gds --lyt $(CHECK_LAYER_MAP) --out $(ECO1_LAYER_DIGEST) --target eco1-layer-digest-update
+
+# ==============================================================================
 # Sign-off of release 1.2
 # ==============================================================================
 
@@ -245,7 +264,7 @@ eco1-equiv-final: $(ECO1_DIR)/13_final.v $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/repor
 	  bash tools/equiv.sh $(ECO1_DIR)/equiv_final $(ECO1_DIR)/13_final.v $(ECO1_DIR)/1_synth/stages $(DESIGN) \
 	  "$(SS_LIBS) $(MACRO_LIBS)" "$(EQUIV_REMOVED_PORTS)" $(ECO1_RTL)
 
-eco1-signoff: eco1-layout eco1-handoff eco1-synth eco1-equiv-final
+eco1-signoff: eco1-layout eco1-handoff eco1-synth eco1-equiv-final eco1-check-layer-digest
 	$(MAKE) --no-print-directory eco1-own-checks
 	signoff run $(ECO1_CONFIG) --out $(SIGNOFF_DIR)/price_index_eco1
 

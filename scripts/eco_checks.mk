@@ -81,24 +81,28 @@ eco_check_expect = if [ $$status -eq 1 ] && grep -Eq "$(2)" $(1); then \
     echo "$(3): the check did not fail as it must (exit $$status)"; exit 1; \
   fi
 
-# A cell moved by one site must change the layers below M1, and a moved M3
-# wire M3 alone
+# $(call layer_digest_bad,GDS,DIGEST,DIR): a cell moved by one site must change
+# the layers below M1, and a moved M3 wire M3 alone
+define layer_digest_bad
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@$(LAYER_DIGEST) edit --gds $(1) --lyt $(CHECK_LAYER_MAP) --action move-instance --out $(3)/moved_cell.gds
+	@status=0; $(LAYER_DIGEST) compare --committed $(2) --gds $(3)/moved_cell.gds \
+	  --lyt $(CHECK_LAYER_MAP) > $(3)/moved_cell.log || status=$$?; \
+	rm -f $(3)/moved_cell.gds; \
+	cat $(3)/moved_cell.log; \
+	$(call eco_check_expect,$(3)/moved_cell.log,^layer digest: layer 7/0 GATE:,layer digest of a moved cell)
+	@$(LAYER_DIGEST) edit --gds $(1) --lyt $(CHECK_LAYER_MAP) --action move-shape --out $(3)/m3_wire.gds --layer M3 --shift 0.072
+	@status=0; $(LAYER_DIGEST) compare --committed $(2) --gds $(3)/m3_wire.gds \
+	  --lyt $(CHECK_LAYER_MAP) > $(3)/m3_wire.log || status=$$?; \
+	rm -f $(3)/m3_wire.gds; \
+	cat $(3)/m3_wire.log; \
+	if [ $$(grep -c '^layer digest: layer' $(3)/m3_wire.log) -ne 1 ]; then status=3; fi; \
+	$(call eco_check_expect,$(3)/m3_wire.log,^layer digest: layer [0-9]+/0 M3:,layer digest of a moved M3 wire)
+endef
+
 check-layer-digest-bad: $(RELEASE_GDS) $(LAYER_DIGEST_COMMITTED)
-	@rm -rf $(ECO_CHECK_BAD_DIR)/layers
-	@mkdir -p $(ECO_CHECK_BAD_DIR)/layers
-	@$(call eco_check_bad_gds,move-instance,layers/moved_cell)
-	@status=0; $(LAYER_DIGEST) compare --committed $(LAYER_DIGEST_COMMITTED) --gds $(ECO_CHECK_BAD_DIR)/layers/moved_cell.gds \
-	  --lyt $(CHECK_LAYER_MAP) > $(ECO_CHECK_BAD_DIR)/layers/moved_cell.log || status=$$?; \
-	rm -f $(ECO_CHECK_BAD_DIR)/layers/moved_cell.gds; \
-	cat $(ECO_CHECK_BAD_DIR)/layers/moved_cell.log; \
-	$(call eco_check_expect,$(ECO_CHECK_BAD_DIR)/layers/moved_cell.log,^layer digest: layer 7/0 GATE:,layer digest of a moved cell)
-	@$(call eco_check_bad_gds,move-shape,layers/m3_wire,M3,0.072)
-	@status=0; $(LAYER_DIGEST) compare --committed $(LAYER_DIGEST_COMMITTED) --gds $(ECO_CHECK_BAD_DIR)/layers/m3_wire.gds \
-	  --lyt $(CHECK_LAYER_MAP) > $(ECO_CHECK_BAD_DIR)/layers/m3_wire.log || status=$$?; \
-	rm -f $(ECO_CHECK_BAD_DIR)/layers/m3_wire.gds; \
-	cat $(ECO_CHECK_BAD_DIR)/layers/m3_wire.log; \
-	if [ $$(grep -c '^layer digest: layer' $(ECO_CHECK_BAD_DIR)/layers/m3_wire.log) -ne 1 ]; then status=3; fi; \
-	$(call eco_check_expect,$(ECO_CHECK_BAD_DIR)/layers/m3_wire.log,^layer digest: layer [0-9]+/0 M3:,layer digest of a moved M3 wire)
+	$(call layer_digest_bad,$(RELEASE_GDS),$(LAYER_DIGEST_COMMITTED),$(ECO_CHECK_BAD_DIR)/layers)
 
 # A moved cell must fail below M1, a cell drawn anew must fail by name and a
 # box on M8 must fail as a removed layer
