@@ -25,6 +25,7 @@ include tests/tests.mk
 include model/model.mk
 include scripts/eco_checks.mk
 include eco/eco1.mk
+include grade/1g.mk
 
 .PHONY: help ci signoff-function signoff-early signoff signoff-record lock
 

@@ -8,6 +8,11 @@
 
 include flow/settings.mk
 
+# A speed grade's own settings, read over the block's
+ifdef GRADE_SETTINGS
+include $(GRADE_SETTINGS)
+endif
+
 LOG_DIR    = $(FLOW_DIR)/logs
 REPORT_DIR = $(FLOW_DIR)/reports
 STAMP_DIR  = $(FLOW_DIR)/settings
@@ -25,7 +30,7 @@ flow: place picture check-floorplan drop power-sources-check
 
 # A stage's stamp holds the values of its own settings and is rewritten only
 # when one of them changes.
-SYNTH_SETTINGS     = DESIGN RTL_FILES SS_LIBS MACRO_LIBS DONT_USE THREADS
+SYNTH_SETTINGS     = DESIGN RTL_FILES SS_LIBS MACRO_LIBS DONT_USE THREADS $(GRADE_SYNTH_SETTINGS)
 FLOORPLAN_SETTINGS = FP_DIE_WIDTH FP_DIE_HEIGHT FP_CORE_MARGIN FP_MACRO_HALO FP_COLUMNS FP_CHANNELS \
                      FP_CHANNEL_MACRO PIN_LAYER_SIDE PIN_LAYER_SOUTH PIN_WEST PIN_EAST PIN_SOUTH \
                      PIN_SOUTH_PITCH PIN_SIDE_SPAN TAP_DISTANCE TAP_CELL SCAN_TWINS
@@ -166,9 +171,11 @@ $(FLOW_DIR)/6_spares.def: $(FLOW_DIR)/6_place.def flow/spares.py flow/session.py
 
 stitch: $(FLOW_DIR)/7_stitch.odb
 
-$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_spares.def flow/scan_stitch.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/stitch.txt
+# A grade may name a script that tidies the stitched database in place
+$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_spares.def flow/scan_stitch.tcl $(STITCH_TIDY) $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/stitch.txt
 	@echo "flow: 7_stitch"
 	@$(call ROUTER,flow/scan_stitch.tcl,$(LOG_DIR)/7_stitch.log) > /dev/null || { tail -20 $(LOG_DIR)/7_stitch.log; exit 1; }
+	$(if $(STITCH_TIDY),@$(call ROUTER,$(STITCH_TIDY),$(LOG_DIR)/7_stitch_tidy.log) > /dev/null || { tail -20 $(LOG_DIR)/7_stitch_tidy.log; exit 1; })
 
 $(FLOW_DIR)/7_stitch.def $(FLOW_DIR)/7_stitch.v $(REPORT_DIR)/scan_chains.tsv: $(FLOW_DIR)/7_stitch.odb ;
 
@@ -311,7 +318,7 @@ $(REPORT_DIR)/place.png: $(FLOW_DIR)/6_place.def flow/picture.tcl
 	@PICTURE_STAGE=6_place $(call LAYOUT_TCL,flow/picture.tcl,$(LOG_DIR)/picture.log) > /dev/null || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 check-floorplan: $(FLOW_DIR)/6_place.def scripts/check_floorplan.py
-	@python3 scripts/check_floorplan.py --settings flow/settings.mk \
+	@python3 scripts/check_floorplan.py --settings flow/settings.mk $(GRADE_SETTINGS) \
 	  --floorplan $(FLOW_DIR)/2_floorplan.def --def $(FLOW_DIR)/6_place.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --report $(REPORT_DIR)/check_floorplan.txt
 

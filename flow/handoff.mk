@@ -11,7 +11,7 @@ HANDOFF_MODES = func shift
 HANDOFF_MODELS = _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef $(HANDOFF_MODELS) $(HANDOFF_MODES:%=_%.sdc) _pins.csv)
 HANDOFF_FILES = $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/$(DESIGN),.v .spef .gds)
-HANDOFF_COMMITTED = handoff
+HANDOFF_COMMITTED ?= handoff
 
 handoff: $(HANDOFF_FILES)
 
@@ -67,11 +67,16 @@ $(HANDOFF_DIR)/$(DESIGN)_shift_ff.lib: $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_f
 # Constraints of each mode
 # ==============================================================================
 
-$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc \
+HANDOFF_MODE_SDC_func  = $(FUNC_SDC)
+HANDOFF_MODE_SDC_shift = $(SHIFT_SDC)
+
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(FUNC_SDC)
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: \
                                                   $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.spef flow/handoff.tcl $(COMMON_TCL)
 	@mkdir -p $(@D)
 	@echo "flow: hand-off constraints of mode $*"
-	@HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< $(call ROUTER,flow/handoff.tcl,$(LOG_DIR)/handoff_$*.log) > /dev/null \
+	@HANDOFF_MODE=$* HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC_$*) $(call ROUTER,flow/handoff.tcl,$(LOG_DIR)/handoff_$*.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/handoff_$*.log; exit 1; }
 
 # ==============================================================================

@@ -155,7 +155,7 @@ def utilization(design, sizes, core_area, taps=None, twins=None):
 
 def main():
     parser = argparse.ArgumentParser(description="hold the placed design to the floorplan and scan targets")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, each read over the one before")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--def", dest="placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
@@ -163,7 +163,9 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         sizes, routing_layers = read_lef_sizes(arguments.lef)
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
@@ -190,15 +192,20 @@ def main():
     checks.check("outline", abs(aspect - target_aspect) < 0.02 and placed["die"] == floorplan["die"],
                  f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.3f} (target {target_aspect}), as floorplanned")
 
-    target = float(settings["FP_UTILIZATION"])
+    # In an outline fixed by an earlier release the starting utilization is
+    # a result, reported with no target
+    target = float(settings["FP_UTILIZATION"]) if settings["FP_UTILIZATION"] else None
     # The floorplan has no taps and no scan flops yet: count the placed taps
     # with it, and each flop at the size of its scan twin
     tap_cell = settings["TAP_CELL"]
     taps = {name: item for name, item in placed["components"].items() if item["master"] == tap_cell}
     twins = dict(pair.split(":") for pair in settings["SCAN_TWINS"].split())
     start = utilization(floorplan, sizes, core_area, taps, twins)
-    checks.check("starting utilization", abs(start - target) <= 0.01,
-                 f"{100 * start:.1f}% of the core at the floorplan (target {100 * target:.0f}%)")
+    if target is None:
+        checks.check("starting utilization", True, f"{100 * start:.1f}% of the core at the floorplan (reported, no target)")
+    else:
+        checks.check("starting utilization", abs(start - target) <= 0.01,
+                     f"{100 * start:.1f}% of the core at the floorplan (target {100 * target:.0f}%)")
     now = utilization(placed, sizes, core_area)
     ceiling = float(settings["PLACE_DENSITY"]) + 0.05
     checks.check("placed utilization", start - 0.005 <= now <= ceiling,

@@ -67,8 +67,8 @@ def main():
     parser = argparse.ArgumentParser(description="utilization and SLVT share of a placed or routed DEF")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, with the sites")
-    parser.add_argument("--utilization", type=float, required=True, help="starting utilization target")
-    parser.add_argument("--tolerance", type=float, required=True, help="allowed shortfall against the target")
+    parser.add_argument("--utilization", type=float, help="starting utilization target; without it, reported only")
+    parser.add_argument("--tolerance", type=float, default=0.0, help="allowed shortfall against the target")
     parser.add_argument("--max-slvt", type=float, required=True, help="largest share of SLVT cells")
     parser.add_argument("--report")
     arguments = parser.parse_args()
@@ -116,8 +116,14 @@ def main():
     cells = sum(flavours.values())
     slvt_share = flavours.get("SL", 0) / cells if cells else 1.0
 
-    floor = arguments.utilization - arguments.tolerance
-    utilization_ok = utilization >= floor
+    if arguments.utilization is None:
+        utilization_ok = True
+        utilization_line = f"pass  utilization   {100 * utilization:.2f}% (reported, no target in a fixed outline)"
+    else:
+        floor = arguments.utilization - arguments.tolerance
+        utilization_ok = utilization >= floor
+        utilization_line = (f"{'pass' if utilization_ok else 'FAIL'}  utilization   {100 * utilization:.2f}% "
+                            f"(starting target {100 * arguments.utilization:.0f}%, at least {100 * floor:.0f}%)")
     slvt_ok = cells > 0 and slvt_share <= arguments.max_slvt
 
     lines = [
@@ -127,8 +133,7 @@ def main():
         f"taps              {area['taps']:.1f} um2",
         f"macros            {area['macros']:.1f} um2",
         f"fill and decap    {area['fill']:.1f} um2, not counted",
-        f"{'pass' if utilization_ok else 'FAIL'}  utilization   {100 * utilization:.2f}% "
-        f"(starting target {100 * arguments.utilization:.0f}%, at least {100 * floor:.0f}%)",
+        utilization_line,
         f"{'pass' if slvt_ok else 'FAIL'}  SLVT share    {100 * slvt_share:.2f}% of {cells} cells (at most {100 * arguments.max_slvt:.0f}%), "
         + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items())),
         f"FIGURE utilization_pct {100 * utilization:.2f}",

@@ -134,7 +134,7 @@ check-utilization: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/utilization.txt
 	@python3 scripts/check_utilization.py --def $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --utilization $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_SLACK) \
+	  $(if $(CHECK_UTILIZATION),--utilization $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_SLACK)) \
 	  --max-slvt $(CHECK_MAX_SLVT_SHARE) --report $(CHECK_DIR)/utilization.txt
 
 # ==============================================================================
