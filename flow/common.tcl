@@ -176,10 +176,11 @@ proc scan_reach {net wanted} {
                 return $iterm
             }
             set master [[$inst getMaster] getName]
-            # Repair also uses the clock inverters (CKINVDC) on data paths
-            if {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
+            # Repair also uses the clock inverters (CKINVDC) and, where a
+            # grade frees them, the delay cells (HB) on data paths
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
                 set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} { lappend pending $out [expr {$inverted ^ ($kind ne "BUF")}] }
+                if {$out ne "NULL"} { lappend pending $out [expr {$inverted ^ ($kind in {INV CKINV})}] }
             }
         }
         foreach bterm [$net getBTerms] {
@@ -257,7 +258,10 @@ proc check_overflow {stage report {strict 1}} {
     puts $out "overflowing gcell edges $count"
     close $out
     puts "$stage: $count gcell edges over capacity"
-    if {$count && $strict} { error "global route leaves $count gcell edges over capacity, see $report" }
+    # A grade may accept a few edges over the reserve, which the detailed
+    # router then resolves under its own strict check
+    set allowed [expr {[info exists ::env(GROUTE_OVERFLOW_ALLOWED)] ? $::env(GROUTE_OVERFLOW_ALLOWED) : 0}]
+    if {$count > $allowed && $strict} { error "global route leaves $count gcell edges over capacity, see $report" }
 }
 
 # Counts what the detailed router left against the rules, and fails on any
@@ -289,7 +293,7 @@ proc check_unique_names {} {
 proc check_loaded_buffers {} {
     set idle {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
         if {[string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { lappend idle [$inst getName] }

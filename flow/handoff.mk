@@ -17,6 +17,7 @@ handoff: $(HANDOFF_FILES)
 
 # The committed text views are renewed by hand after a layout change
 handoff-update: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $(HANDOFF_VIEWS) $(HANDOFF_COMMITTED)/
 
 # ==============================================================================
