@@ -505,6 +505,92 @@ The vias that land on the cells' M1 pins carry their own M1 enclosure, so the
 masks of release 1.2 are M1 to M5 and V1 to V4 (run R18). Every layer below
 M1, every cell's own layout and V5, M6, V6 and M7 are those of release 1.1.
 
+6.8 The 1 GHz speed grade (release 1.3)
+----------------------------------------
+
+Release 1.3 is a faster grade of release 1.2 for chips that clock the feed
+decoders and engines from a 1 GHz core PLL. Its function, latency (20 cycles,
+now 20.0 ns) and throughput (one update every four cycles, 250 million a
+second) are those of release 1.2, and it drops into the same place on the
+chip: outline, signal pins, pin order, port names, clock entry and test pins
+are those of release 1.1, and the supply pins stay on the 40 um feed lattice.
+Its level and sign-off configuration are ``price_index_1g``. The grade's
+targets differ from the block's only as the table below gives.
+
+.. table:: Targets of the 1 GHz grade
+
+   ==========================  ====================  =======================================
+   Item                        805.66 MHz block      1 GHz grade
+   ==========================  ====================  =======================================
+   ``clk`` period              1241.2 ps             1000.0 ps
+   ``upd_*`` input delay       560 ps (45%)          450 ps (45%)
+   ``tob_*`` output delay      620 ps (50%)          500 ps (50%)
+   SRAM power for the drop     3, 5 and 6 mW         3.73, 6.21 and 7.45 mW
+   ==========================  ====================  =======================================
+
+Uncertainty, insertion delay and skew limits, the SLVT share, the 3% drop
+limit, the layers and ``scan_clk`` are unchanged.
+
+The grade is built from a copy of its own (``build/1g/src``): the released
+sources with the patches of release 1.2. Its settings (``flow/settings_1g.mk``,
+read over the block's) and its functional SDC (``constraints/1g/func.sdc``) are
+files of its own, and the shift SDC is the block's. The builds of 1.1 and 1.2
+read the same settings and SDC as before. Their rebuilt GDS equal those of
+runs R14 and R18 byte for byte, and ``make signoff`` compares each with its
+committed layer digest.
+
+**Paths.** Every endpoint group with less than 271 ps of setup slack at SS in
+the final timing of release 1.2 is budgeted at 850 ps of data-path delay
+(launch to D, 5% derate included): the period less 37 ps of uncertainty, 30 ps
+of setup, up to 50 ps by which the capture clock leads the launch clock, and
+30 ps of margin. The table gives the delays of the worst path of each group.
+
+.. table:: Budgeted paths, data-path delay at SS (ps)
+
+   ==============================================================  ===========  ======  =============  ============
+   Group                                                           1.2 final    Budget  Grade, placed  Grade, final
+   ==============================================================  ===========  ======  =============  ============
+   anchor select, subtract, range check into ``a_keyed``           1,070        850     864            847
+   slot select and price sum into ``hold_record``                  1,029        850     833            844
+   walker node, free bitmap, lowest-free search into ``lowest_q``  1,031        850     840            867
+   MB read into the descender's ``prefix_q``                       1,064 (CTS)  850     796            867
+   ==============================================================  ===========  ======  =============  ============
+
+No RTL change was needed, so the grade has no patch of its own and the frame
+schedule, the hazard tables and the pipeline model are those of release 1.2.
+Synthesis at 1000 ps in LVT alone shortens the carry chains (the price sum
+into ``hold_record`` passes 10 carry cells, against 16 in release 1.2), and the trial placement met the period with +71 ps of slack before the clock
+tree (run R19). The decode path stays 14 ps over its budget at placement, and
+the ``lowest_q`` and ``prefix_q`` groups end 17 ps over it in the final layout.
+Each meets the period with +47 to +70 ps, because the budget's 30 ps of margin
+and the clock lead on those paths are larger in fact than assumed. No multicycle
+path is used.
+
+**Cells.** The grade synthesizes logic and flip-flops in LVT. The layout
+stages may also take RVT, which setup repair uses on paths with slack, and the
+kit's HB delay cells, which hold repair uses at FF. The clock tree is LVT as in
+release 1.1. SLVT stays barred; no path needed it. LVT launches leave about
+1,900 hold buffers, most of them at the SRAM inputs and on scan paths.
+
+**Grid.** The drop estimate of the flow counts each SRAM as sign-off does: the
+grade's figure above plus the macro's own Liberty power on the workload, about
+2.9 mW more. With the grid of release 1.1 it read VDD 22.2 mV and VSS 20.6 mV,
+and sign-off 22.6 and 20.2 mV (run R19), over the aim of 20 mV a rail. M6 and
+M7 straps are at the widest width the rules allow and the M7 pitch holds the
+supply pins on the feed lattice. Denser M6 straps met the aim but took the
+horizontal tracks at MP1's pin edge. The grade therefore widens the M5 straps
+to 0.216 um and halves their pitch over the SRAMs to 1.35 um, where they cross
+the macros' M4 supply pins. The estimate then reads 18.7 and 18.3 mV.
+
+**Floorplan.** The macro columns, channels, pins and feed points are those of
+section 6. The outline is that of release 1.1, so the floorplan check reports
+the starting utilization (51.9%) with no target. The scan enable tree is built
+from BUFx8 buffers, since sign-off's slew limit at 1 GHz is 0.32 ns and BUFx4
+left 0.338 ns at the inputs of its first level. The global route stage of the
+grade accepts up to four gcell edges one track over the 25% reserve where free
+tracks remain, beside the mid columns' pin edges, and the detailed route must
+still end with no violation.
+
 7 Budgets
 =========
 
