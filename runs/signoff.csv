@@ -17,6 +17,24 @@ price_index,setup_slack_ns,0.080491
 price_index,synth_cells,17618
 price_index,timed_endpoints,23590
 price_index,wire_length_um,405339
+price_index_1g,bench_cycles,13890
+price_index_1g,bench_cycles_per_update,4
+price_index_1g,bench_latency_cycles,20
+price_index_1g,bench_window_end_ns,13862
+price_index_1g,bench_window_start_ns,1862
+price_index_1g,cell_area_um2,3579.14
+price_index_1g,core_area_um2,46727
+price_index_1g,die_area_um2,48653.5
+price_index_1g,excepted_endpoints,0
+price_index_1g,exceptions,4
+price_index_1g,hold_slack_ns,0.010309
+price_index_1g,latency_spread_cycles,0
+price_index_1g,period_ns,1
+price_index_1g,power_mw,179.006
+price_index_1g,setup_slack_ns,0.054369
+price_index_1g,synth_cells,17574
+price_index_1g,timed_endpoints,23596
+price_index_1g,wire_length_um,416703
 price_index_eco1,bench_cycles,13890
 price_index_eco1,bench_cycles_per_update,4
 price_index_eco1,bench_latency_cycles,20
