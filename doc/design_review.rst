@@ -181,7 +181,63 @@ for facts. Its findings are in the table below.
                       1.1's fails the ECO's once an arc moves.   entries.
    =====  ==========  =========================================  ===========================================  ========================================
 
-5 Recomputed figures
+5 Review of the 1 GHz speed grade
+=================================
+
+Release 1.3 (specification, section 6.8) is a faster grade of release 1.2 in
+the same place on the chip. Its plan went through the same review, on the
+requirements, the whole plan, the locked limits of both grades and the final
+reports of release 1.2. The findings are in the table below; no requirement
+was eased.
+
+.. table:: Findings on the 1 GHz speed grade
+
+   =====  ==========  =========================================  ===========================================  ========================================
+   Id     Severity    Failing case                               Fix                                          Covered by
+   =====  ==========  =========================================  ===========================================  ========================================
+   GR-1   serious     The flow's drop estimate counts the SRAMs  The grade's estimate counts each SRAM as     ir of the first pass, VDD 22.6 mV
+                      at the requirements' 83 mW where sign-off  sign-off does. M5 straps widen to 0.216 um   (3.23%), and of the closed grade, 20.1
+                      counts 139.4 mW, so straps sized to the    and double over the SRAMs; M6 and M7 stay,   mV (2.88%), run R19; ir in make signoff,
+                      estimate fail ir at 1 GHz (about 3.2%).    since denser M6 took the tracks at MP1's     run R21
+                                                                 pin edge.
+   GR-2   serious     The grade's LEF cannot equal 1.1's where   Signal pins, pin order, ports and outline    The grade keeps the M7 pitch and uses no
+                      SLVT adds implants to the abstract or a    equal 1.1's; supply pins stay on the feed    SLVT, so its LEF equals 1.1's; frozen
+                      denser M7 grid moves the supply pins.      lattice; implants may differ.                keeps ports, pins, pin_order and
+                                                                                                              outline, runs R19 and R21
+   GR-3   serious     Only 1.1's placement and layers have       A layer digest of the 1.2 GDS is committed   eco1-check-layer-digest in make signoff,
+                      digests. A shared-setting change that      and checked in make signoff; the grade's     run R21; eco1-check-layer-digest-bad
+                      moves the 1.2 ECO's nets passes every      settings and SDC are files of its own.       fails on a moved cell and a moved M3
+                      check.                                                                                  wire; rebuilt 1.1 and 1.2 GDS equal
+                                                                                                              R14's and R18's
+   GR-4   serious     The decode path (1,070 ps) has no idle     Every group under 271 ps of slack in 1.2 is  Budget table, specification section 6.8;
+                      cycle and misses 850 ps with LVT alone     budgeted; logic may move ahead of the input  trial of run R19: decode path 864 ps
+                      (estimate); the MB read into prefix_q was  register; a trial at 1000 ps comes first.    placed, 847 ps final, period met with no
+                      left out.                                                                               RTL change
+   GR-5   minor       Useful skew was bounded by the insertion   Useful skew is bounded by the skew limit     No useful skew is used; own clock tree
+                      limit, where the skew limit and the port-  and the port-register rule.                  check (skew 37 ps) and sign-off clocks,
+                      register rule bind first.                                                               runs R19 and R21
+   GR-6   minor       Reset loads phase 1 from any phase, which  Multicycle proofs hold from any state and    The grade has no multicycle path; its
+                      a multicycle proof from a steady frame     across a reset.                              exceptions are the four case analyses of
+                      misses.                                                                                 the block, sign-off exceptions check
+   GR-7   minor       Logic moved in the walker, hazard unit or  The specification's schedule and the model   No logic moved: the grade has no patch
+                      allocator leaves the pipeline model        follow the grade's patch.                    of its own, so the schedule and make
+                      describing another schedule.                                                            model are those of 1.2
+   GR-8   minor       The floorplan check holds starting         In the fixed outline the starting            make 1g-check-floorplan reports 51.9%
+                      utilization to 52%, which a delay-driven   utilization is reported, not targeted.       with no target, in CI
+                      netlist can miss in the fixed outline.
+   GR-9   minor       The grade's design file, bench period, CI  The design file sets clk to 1.0 ns; CI runs  grade/1g/design.json at 1.0 ns, bench in
+                      steps and integration notes were not       the grade's checks; the notes give both      sign-off; CI steps ``1g-*``; integration
+                      named.                                     port budgets.                                notes, section 10
+   =====  ==========  =========================================  ===========================================  ========================================
+
+The reviewer also worked through, and found to hold: the launch-to-D delays of
+the listed paths and their clock lead of 15 to 32 ps, the budget arithmetic,
+45% and 50% of 1000 ps, the SRAM power scaling, 20.0 ns of latency, insertion
+and skew, the SRAMs' minimum period and hold, scan shift, the frame schedule
+counted in cycles, the bench's period argument, the free M6 tracks over the
+columns and the cell ceiling.
+
+6 Recomputed figures
 ====================
 
 The reviewers also recomputed the following figures and found that they hold:

@@ -74,10 +74,13 @@ GRADE_1G_CHECK_VARS = CHECK_DIR=$(GRADE_1G_DIR)/checks CHECK_SDC_func=constraint
 # Sign-off of the grade
 # ==============================================================================
 
+# The sign-off run goes on after a miss of the own checks, so that both
+# verdicts are on record; the target then fails on the own checks
 1g-signoff: $(GRADE_1G_STAMP)
 	@$(GRADE_1G_MAKE) layout handoff equiv-final power-sources-check
-	$(MAKE) --no-print-directory 1g-own-checks
-	signoff run $(GRADE_1G_CONFIG) --out $(GRADE_1G_DIR)/signoff/price_index_1g
+	@status=0; $(MAKE) --no-print-directory 1g-own-checks || status=$$?; \
+	signoff run $(GRADE_1G_CONFIG) --out $(GRADE_1G_DIR)/signoff/price_index_1g || exit $$?; \
+	if [ $$status -ne 0 ]; then echo "1g: own checks FAIL"; exit $$status; fi
 
 1g-signoff-record: $(GRADE_1G_STAMP)
 	@$(GRADE_1G_MAKE) layout handoff
