@@ -14,6 +14,9 @@ that rest on the SRAM macros' timing or power are estimates, because the macros
 have a typical timing view only (derated by 10% at every corner) and their power
 is the specification's figure.
 
+Sections 1 to 9 give the 805.66 MHz block (releases 1.1 and 1.2). Section 10
+gives what differs in the 1 GHz grade (release 1.3).
+
 1 Views
 =======
 
@@ -260,3 +263,66 @@ The other 49 spare flops and 644 spare gates stay free for later ECOs.
 - The kit has no antenna rules and no device-level LVS deck. LVS compares the
   pins of every instance with the database.
 - The LEF abstract obstructs the whole die on M1 to M7, as section 3 says.
+
+10 The 1 GHz grade (release 1.3)
+================================
+
+Release 1.3 is the block for chips that clock the feed decoders and engines
+from a 1 GHz core PLL. It has the function of release 1.2, removal flag
+included, and the same 20-cycle latency, which is now 20.0 ns, at one update
+every four cycles. It drops into the place of release 1.1: the die, core,
+signal pins, pin order, port names, clock entry and test pins are those of
+sections 3 and 7. In general the abstract's implant layers and supply pins may
+differ from 1.1's, since SLVT cells bring their own implants and a denser M7
+grid moves the supply pins along the feed lattice. This release uses no SLVT
+and keeps the M7 straps, so its LEF abstract and pin order equal those of 1.1
+byte for byte. Its views are in ``handoff/1g/`` (``make 1g-handoff``, renewed by
+``make 1g-handoff-update``), and ``signoff/price_index_1g.toml`` holds them to
+the grade's build.
+
+The table below gives the grade's interface timing. The feed decoder must
+present ``upd_*`` 450 ps before the ``clk`` edge, and the decision engine
+receives ``tob_*`` 500 ps before the edge, both from the mean clock arrival at
+the port registers, with the BUFx2 driver and 4 fF load of section 4.
+
+.. table:: Interface timing of the 1 GHz grade
+
+   ===========  =====  ==========================================================
+   Ports        Mode   Budget
+   ===========  =====  ==========================================================
+   clk          func   1000.0 ps, uncertainty 37 ps setup and 8 ps hold
+   upd_*        func   input delay 450 ps (45%) from the mean clock arrival
+   tob_*        func   output delay 500 ps (50%) from the mean clock arrival
+   rst_n        func   input delay 45% of the period
+   scan_*       shift  input 45%, output 50% of the 10 ns scan clock
+   ===========  =====  ==========================================================
+
+Sign-off of the grade (run R19) measures the figures below. The clock tree
+figures come from the project's own clock script at SS, and power and drop
+rest on the SRAMs' estimated power.
+
+.. table:: Measured figures of the 1 GHz grade (run R19)
+
+   ==============================  ==========================================
+   Figure                          Value
+   ==============================  ==========================================
+   setup slack, func, SS           +54.4 ps
+   hold slack, SS and FF           +33.1 ps, +10.3 ps
+   clock insertion, skew (SS)      296.2 ps, 37.1 ps
+   clock insertion, skew (FF)      177.6 ps, 27.3 ps
+   power on the workload           179.0 mW, of which 172.5 mW the SRAMs'
+   static drop                     VDD 20.1 mV (2.88%), VSS 18.5 mV (2.65%)
+   cells, placed                   23,601, SLVT 0%
+   ==============================  ==========================================
+
+The drop is the block's share of the 3% limit, and the chip's own drop to the
+feed points adds to it. The feed points are those of section 6. The grid adds
+wider and denser M5 straps to that of release 1.1, which the chip does not see.
+
+The grade's Liberty models are written as in section 1. At two ports they ask
+more margin than the block's own timing: the hold of ``upd_valid`` by 19.7 ps
+at SS and up to 10.4 ps at FF, and the setup of ``scan_en`` in the shift models
+by 10.7 ps at SS and 5.5 ps at FF. Every other figure agrees within 2 ps. A
+chip that meets these models therefore meets the block's timing, with that
+much margin lost at the two ports. The cause is open.
+
