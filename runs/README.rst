@@ -17,8 +17,8 @@ and VSS) with the feed points, VDD as dots and VSS as squares, as the same
 script draws them from the layout of run R11, which release 1.1 rebuilds
 exactly and release 1.2 leaves as it is.
 signoff.csv is written by the sign-off command's ``--record`` option, its rows
-of ``price_index`` in run R11 and those of ``price_index_eco1`` on the build
-that run R18 repeated, and r13_drc_windows.txt and r17_eco1_drc_windows.txt by
+of ``price_index`` in run R11, those of ``price_index_eco1`` on the build
+that run R18 repeated and those of ``price_index_1g`` in run R19, and r13_drc_windows.txt and r17_eco1_drc_windows.txt by
 ``scripts/drc_windows.py`` (``make drc-windows``) in runs R13 and R17.
 
 .. table:: Runs
@@ -64,4 +64,7 @@ that run R18 repeated, and r13_drc_windows.txt and r17_eco1_drc_windows.txt by
    R18  release 1.2: ECO, both    +80.5 ps     0        +13.1 ps    0                 0      as R14; 7 spares used,
         sign-offs and release                           (FF)                                 18 nets rerouted, 0 cells
         bars, PASS                                                                           changed
+   R19  1 GHz grade: trial,       +54.4 ps     0        +10.3 ps    3 edges, one      0      3,579 um2 of cells, 800
+        first pass and closure,                         (FF)        track each, with         spares, drop VDD 2.88%,
+        sign-off PASS                                               free tracks              VSS 2.65%
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================
