@@ -15,7 +15,8 @@ small, from the layout of run R18. spares.png shows the SRAM macros and the 50
 spare cell clusters, and grid.png the final power grid (M5 to M7 straps of VDD
 and VSS) with the feed points, VDD as dots and VSS as squares, as the same
 script draws them from the layout of run R11, which release 1.1 rebuilds
-exactly and release 1.2 leaves as it is.
+exactly and release 1.2 leaves as it is. grid_1g.png is the same picture of the 1 GHz
+grade's grid, with its wider and denser M5 straps, from the layout of run R19.
 signoff.csv is written by the sign-off command's ``--record`` option, its rows
 of ``price_index`` in run R11, those of ``price_index_eco1`` on the build
 that run R18 repeated and those of ``price_index_1g`` in run R19, and r13_drc_windows.txt and r17_eco1_drc_windows.txt by
