@@ -324,5 +324,8 @@ more margin than the block's own timing: the hold of ``upd_valid`` by 19.7 ps
 at SS and up to 10.4 ps at FF, and the setup of ``scan_en`` in the shift models
 by 10.7 ps at SS and 5.5 ps at FF. Every other figure agrees within 2 ps. A
 chip that meets these models therefore meets the block's timing, with that
-much margin lost at the two ports. The cause is open.
+much margin lost at the two ports. At ``upd_valid`` one AO32 cell takes the
+port's net on two inputs, and the timer that writes the models takes its
+fastest arc (59.3 ps at SS) where the block's own timer takes a state-dependent
+arc (80.5 ps). The cause at ``scan_en`` is open.
 

@@ -149,8 +149,12 @@ timing:
 
 Every other figure agrees within 2 ps. Both ports reach their flops through a
 long internal path, ``upd_valid`` through a repair buffer and an AO32 (189 ps)
-and ``scan_en`` through the three-level scan-enable tree. The cause was not
-found in this run; the miss stands in ``signoff/pending``.
+and ``scan_en`` through the three-level scan-enable tree. At ``upd_valid``
+the path passes one AO32 (``_32264_``) whose inputs A2 and A3 are both on the
+port's net. The router's timer, which writes the models, times it at 59.3 ps
+on the falling edge at SS, and the open timer of the check at 80.5 ps, which
+is the 21 ps between them. The cause at ``scan_en`` was not found. The miss
+stands in ``signoff/pending``.
 
 The rebuilt release 1.1 and 1.2 layouts after the flow changes of this run
 (the HB cells in the chain trace and idle-cell check, the stitch tidy hook and
