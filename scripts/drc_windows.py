@@ -104,7 +104,9 @@ def window_of(path):
                 for row in span(lowest_top, highest_bottom, height, rows, args.margin)])
 
 
-MARKER = re.compile(r"^\s*<value>(polygon|edge|edge-pair): (\([-0-9.,;]+\)(/\([-0-9.,;]+\))?)</value>\s*$")
+# An edge pair is written with '/' between its edges, or '|' where the pair is
+# symmetric
+MARKER = re.compile(r"^\s*<value>(polygon|edge|edge-pair): (\([-0-9.,;]+\)([/|]\([-0-9.,;]+\))?)</value>\s*$")
 
 
 def window_of_markers(path):
