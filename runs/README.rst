@@ -10,17 +10,19 @@ Price-Level Index Engine: Runs
 Every run that decided something has a record beside this file. The table below
 gives the stage each run reached and its main figures. Setup WNS is at SS in
 func mode and hold at the worst corner. layout.png is the routed layout of
-release 1.2 (M4 wiring over the SRAM macros) as flow/picture.tcl draws it
-small, from the layout of run R18. spares.png shows the SRAM macros and the 50
-spare cell clusters, and grid.png the final power grid (M5 to M7 straps of VDD
-and VSS) with the feed points, VDD as dots and VSS as squares, as the same
-script draws them from the layout of run R11, which release 1.1 rebuilds
-exactly and release 1.2 leaves as it is. grid_1g.png is the same picture of the 1 GHz
+release 1.2 (M4 wiring over the SRAM macros) as flow/picture.tcl draws it small,
+from the layout of run R18. spares.png shows the SRAM macros and the 50 spare
+cell clusters, and grid.png the final power grid (M5 to M7 straps of VDD and
+VSS) with the feed points, VDD as dots and VSS as squares, as the same script
+draws them from the layout of run R11, which release 1.1 rebuilds exactly and
+release 1.2 leaves as it is. grid_1g.png is the same picture of the 1 GHz
 grade's grid, with its wider and denser M5 straps, from the layout of run R19.
 signoff.csv is written by the sign-off command's ``--record`` option, its rows
-of ``price_index`` in run R11, those of ``price_index_eco1`` on the build
-that run R18 repeated and those of ``price_index_1g`` in run R19, and r13_drc_windows.txt and r17_eco1_drc_windows.txt by
-``scripts/drc_windows.py`` (``make drc-windows``) in runs R13 and R17.
+of ``price_index`` in run R11, those of ``price_index_eco1`` on the build that
+run R18 repeated and those of ``price_index_1g`` in run R19, and
+r13_drc_windows.txt and r17_eco1_drc_windows.txt by ``scripts/drc_windows.py``
+(``make drc-windows``) in runs R13 and R17, as is r20_1g_drc_windows.txt in run
+R20.
 
 .. table:: Runs
 
@@ -68,4 +70,12 @@ that run R18 repeated and those of ``price_index_1g`` in run R19, and r13_drc_wi
    R19  1 GHz grade: trial,       +54.4 ps     0        +10.3 ps    3 edges, one      0      3,579 um2 of cells, 800
         first pass and closure,                         (FF)        track each, with         spares, drop VDD 2.88%,
         sign-off PASS                                               free tracks              VSS 2.65%
+   R20  sign-off DRC of 16         --           --       --          --                0      388 of 532 windows read,
+        draws on the 1 GHz                                                                   1 GHz grade layout
+        grade
+   R21  release 1.3: make         +54.4 ps     0        +10.3 ps    3 edges, as R19   0      as R19; 1.1 and 1.2 GDS
+        signoff of 1.1, 1.2 and                         (FF)                                 equal to R14's and R18's
+        the grade, release bars
+        PASS, own model check
+        missed
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

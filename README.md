@@ -7,59 +7,75 @@ held in 24 SRAM macros, and answers every update with the top of the updated boo
 exactly 20 cycles later, at one update every four cycles. It is implemented flat
 in ASAP7 on a reduced stack of seven metals (M1 to M7) at 805.66 MHz. From
 release 1.2 each top-of-book record also flags whether its update was a removal
-(record bit 112), a change made as a metal-only ECO on release 1.1.
+(record bit 112), a change made as a metal-only ECO on release 1.1. Release 1.3
+is a 1 GHz grade of release 1.2 for the same place on the chip, with the same
+20-cycle latency (20.0 ns).
 
 ![routed layout of release 1.2, M4 wiring over the SRAM macros](runs/layout.png)
 
 ## Targets and results
 
-All figures come from run R18: `make signoff` from a clean checkout of commit
-cfad222 (release 1.2), with the locked limits beside it, which rebuilt release
-1.1 from the RTL to GDS and its hand-off views, applied the removal-flag ECO to
-that layout, and ran the project's own scripts and the whole sign-off on both.
-The table gives release 1.2; release 1.1's figures are equal but where the
-Release section says otherwise. The figures that name runs R13, R15 and R17
-come from those runs on the same layouts. Figures that rest on the SRAMs'
-typical-only timing view or on their estimated power are estimates.
+The 805.66 MHz block's figures come from run R18: `make signoff` from a clean
+checkout of commit cfad222 (release 1.2), with the locked limits beside it,
+which rebuilt release 1.1 from the RTL to GDS and its hand-off views, applied
+the removal-flag ECO to that layout, and ran the project's own scripts and the
+whole sign-off on both. The column gives release 1.2; release 1.1's figures are
+equal but where the Release section says otherwise. The 1 GHz grade's figures
+come from run R21 (`make signoff` from a clean checkout of commit 2fc4ddf),
+which built the grade after 1.1 and 1.2, and equal those of run R19. Figures
+that rest on the SRAMs' typical-only timing view or on their estimated power
+are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock | 805.66 MHz (1241.2 ps) | met in func at SS, TT, FF | sign-off slack |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +80.5 ps (func), +4.63 ns (shift) | sign-off slack |
-| Hold at SS and FF | slack >= 0 | +43.4 ps at SS, +13.1 ps at FF | sign-off slack |
-| Uncertainty, setup and hold | 37 ps, 8 ps | as constrained | sign-off sdc |
-| Timing exceptions | each with a reason | 4, the case analyses of the test pins (specification, section 5) | sign-off exceptions |
-| Clock insertion delay | at most 350 ps | 288.3 ps func, 287.3 ps shift (SS) | own clock script |
-| Clock skew | at most 80 ps | 34.9 ps (SS) | own clock script |
-| SLVT cells | at most 25% | 0% | own utilization script |
-| Update-to-output latency | fixed, at most 24 cycles | 20 cycles in every run | bench |
-| Throughput | one update per 4 cycles | 4.0 cycles per update | bench, workload run |
-| Static IR drop | at most 3% a rail | VDD 2.61%, VSS 2.33% (estimate) | sign-off ir |
-| Feed points | M7, 40 um pitch a rail | 35 a rail, all on a 40 um lattice | flow, sign-off ir |
-| Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | own layer and mask checks |
-| Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um (48,653 um2), core 265.842 x 175.770 um | sign-off goals, placement |
-| Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | flow, own script |
-| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read on 1.1 (run R13), every window of the ECO's nets on 1.2 (run R17) | sign-off drc, lvs, routing |
-| Cells | at most 1.5 x 36,000 | 17,611 synthesized from the patched RTL, 23,349 placed | sign-off size |
-| ECO: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0; 18 nets rerouted | sign-off frozen, goals |
-| ECO: base layers, pins, outline, clock tree | equal to 1.1 | equal | sign-off frozen |
-| ECO: masks | metal and vias only | M1 to M5 and V1 to V4 differ; every layer below M1, every cell, V5 to M7 equal to 1.1 | own mask check |
-| ECO: untouched wiring | equal to 1.1 | 24,789 nets and both supply nets equal | own wiring check |
-| Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | own spare check |
-| Base layers | equal to the release's digest | equal, 717,916 instances, on both layouts | own digest check |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (default draw, patched RTL) | sign-off mutants |
-| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps (SS), 0.5 ps (FF); clock tree arcs equal to 1.1's within 0.01 ps | own model check |
+| Target | Limit, 805.66 MHz | Measured, 805.66 MHz | Limit, 1 GHz | Measured, 1 GHz | Source |
+|---|---|---|---|---|---|
+| Clock | 1241.2 ps | met in func at SS, TT, FF | 1000.0 ps | met in func at SS, TT, FF | sign-off slack |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +80.5 ps (func), +4.63 ns (shift) | slack >= 0 | +54.4 ps (func), +4.82 ns (shift) | sign-off slack |
+| Hold at SS and FF | slack >= 0 | +43.4 ps at SS, +13.1 ps at FF | slack >= 0 | +33.1 ps at SS, +10.3 ps at FF | sign-off slack |
+| Uncertainty, setup and hold | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | sign-off sdc |
+| Port budgets | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 450 ps, `tob_*` 500 ps | as constrained | sign-off sdc |
+| Timing exceptions | each with a reason | 4, the case analyses of the test pins | each with a reason | the same 4 | sign-off exceptions |
+| Clock insertion delay | at most 350 ps | 288.3 ps func, 287.3 ps shift (SS) | at most 350 ps | 296.2 ps func, 297.2 ps shift (SS) | own clock script |
+| Clock skew | at most 80 ps | 34.9 ps (SS) | at most 80 ps | 37.1 ps (SS) | own clock script |
+| Port registers' clock arrival | within 5% of the period of the mean | 8.5 ps (SS), 10.2 ps (FF) | the same | 15.1 ps (SS), 17.5 ps (FF) | sign-off clocks |
+| SLVT cells | at most 25% | 0% | at most 25% | 0% | own utilization script |
+| Update-to-output latency | fixed, at most 24 cycles | 20 cycles (24.8 ns) | the same | 20 cycles (20.0 ns) | bench |
+| Throughput | one update per 4 cycles | 4.0 cycles per update | the same | 4.0 cycles per update | bench, workload run |
+| Static IR drop | at most 3% a rail | VDD 2.61%, VSS 2.33% (estimate) | at most 3%, SRAM power x 1000/805.66 | VDD 2.88% (20.1 mV), VSS 2.65% (estimate) | sign-off ir |
+| Power on the workload | none | 144.7 mW (estimate) | none | 179.0 mW (estimate) | sign-off power |
+| Feed points | M7, 40 um pitch a rail | 35 a rail, all on a 40 um lattice | the same | the same points | flow, sign-off ir |
+| Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | none | 0 shapes | own layer and mask checks |
+| Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um, core 265.842 x 175.770 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | sign-off goals, frozen |
+| Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | reported | 51.9% at the floorplan, 53.2% final | flow, own script |
+| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations | clean | 0 judged markers, LVS pass, 0 violations; 388 of 532 windows read (run R20) | sign-off drc, lvs, routing |
+| Cells | at most 1.5 x 36,000 | 17,611 synthesized, 23,349 placed | the same | 17,574 synthesized, 23,601 placed | sign-off size |
+| Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | the same | 50 clusters, 800 cells; 28.8 um | own spare check |
+| Coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | sign-off mutants |
+| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.5 ps | the same | **missed** at two ports: `upd_valid` hold 19.7 ps (SS), `scan_en` setup in shift 10.7 ps (SS); every other figure within 2 ps | own model check |
+
+Release 1.2 also holds its ECO to release 1.1: 0 cells added, removed, moved
+or resized and 18 nets rerouted (sign-off frozen and goals), base layers, pins,
+outline and clock tree equal, the masks M1 to M5 and V1 to V4 changed, every
+other layer and every cell equal (own mask check), and 24,789 untouched nets and
+both supply nets wired as in 1.1 (own wiring check).
 
 ## State
 
-Both releases are signed off under the limits as they now stand: run R18 gave
-SIGNOFF PASS for release 1.1 (`signoff/price_index.toml`) and for release 1.2
-(`signoff/price_index_eco1.toml`) with the lock check applied, every script of
-the project passed on both layouts, and the release bars passed on both with
-nothing open, on commit cfad222. The RTL, testbench and test cases are those of
-release 1.0 and are held by the lock. Release 1.2's change to them is a patch in
-`eco/eco1/` that make applies to a copy in `build/eco1/src`.
+Releases 1.1 and 1.2 are signed off under the limits as they now stand (run
+R18, commit cfad222), and they rebuild unchanged: run R21 rebuilt both to the
+GDS of runs R14 and R18 byte for byte and compared each with its committed
+layer digest. The RTL, testbench and test cases are those of release 1.0 and
+are held by the lock. Release 1.2's change to them is a patch in `eco/eco1/`
+that make applies to a copy in `build/eco1/src`.
+
+Release 1.3, the 1 GHz grade (`signoff/price_index_1g.toml`), passes the whole
+sign-off and its release bars under its locked limits with nothing open
+(SIGNOFF PASS in runs R19 and R21, commit 2fc4ddf). It is the RTL of release
+1.2 with no patch of its own: synthesis at 1000 ps in LVT met the period at the
+trial placement (run R19). Its settings and functional SDC are files of its own
+(`flow/settings_1g.mk`, `constraints/1g/func.sdc`), and its build is under
+`build/1g`. It is not signed off in full: the project's own timing model check
+misses at two ports (below), which stands in `signoff/pending`.
 
 Closed: the specification and review tables, both Murphi models, the reference
 model, the RTL at full size with NUM_INSTRUMENTS = 64, the testbench with ten
@@ -67,13 +83,33 @@ runs (twelve on the patched copy), constraints of both modes with their
 exceptions named, the flow from synthesis to GDS with scan, spare cells, clock
 tree, routing, ECO and hand-off views, the fixed outline, the feed lattice,
 timing models of both modes with their clock tree arcs held to the block (run
-R15), the base-layer and layer digests, the removal-flag ECO of release 1.2
-with its own sign-off, masks and views (runs R17 and R18), the whole sign-off,
-and every DRC window of the release 1.1 layout read by seeded sign-off runs (run
-R13).
+R15), the base-layer and layer digests of 1.1 and 1.2, the removal-flag ECO of
+release 1.2 with its own sign-off, masks and views (runs R17 and R18), every
+DRC window of the release 1.1 layout read by seeded sign-off runs (run R13),
+and the 1 GHz grade's trial, grid, layout, views and sign-off (runs R19 and
+R21).
 
 Open, and weak points:
 
+- The 1 GHz grade's timing models ask more than the block's own timing at two
+  ports, against the 5 ps that the project's model check allows: the hold of
+  `upd_valid` by 19.7 ps at SS and up to 10.4 ps at FF (both modes), and the
+  setup of `scan_en` in the shift models by 10.7 ps at SS and 5.5 ps at FF.
+  Every other figure agrees within 2 ps, and the models err on the safe side.
+  At `upd_valid` synthesis drives two inputs of one AO32 (before `in_valid`)
+  from one net; the router's timer, which writes the models, takes that
+  cell's fastest arc (59.3 ps at SS), the open timer of the check a
+  state-dependent one (80.5 ps). The cause at `scan_en` was not found.
+  `make 1g-own-checks`, and with it `make signoff`, fail on the check.
+- The grade's global route stage accepts up to four gcell edges one track over
+  the 25% reserve (three in the final layout, beside MP1's pin edge and in
+  channel B); the detailed route ends with 0 violations. The pointer-select
+  logic of all four MP banks crowds channel A at MP1's pin edge.
+- The grade's drop on VDD is 20.1 mV, 0.1 mV over the aim of 20 mV and within
+  the limit of 21 mV, and its hold at FF is +10.3 ps. Sixteen seeded sign-off
+  DRC runs read 388 of the 532 windows of the grade's layout with no judged
+  marker (run R20); the other 144, most over the SRAM columns and at the die's
+  edge, are open.
 - The sign-off DRC reads 107 of the die's 532 windows a run, drawn with a
   strong bias toward the logic channels. Run R13 read all 532 windows of the
   release 1.1 layout over 186 runs, and run R17 the six windows that the ECO's
@@ -85,20 +121,20 @@ Open, and weak points:
 - The masks of release 1.2 include M1, because the vias onto the cells' M1 pins
   carry their own M1 enclosures. No M1 wire or cell changes.
 - Two mutants of the default draw are counted as survivors by the sign-off
-  check (28 of 30 caught), on the released and on the patched RTL. Neither can
-  be seen at the ports. The six survivors of the draws of the default and of
-  seeds 3 and 4 have a formal proof from reset that no output or macro pin
-  changes, on the released RTL (`make formal-mutants`, run R03) and on the
-  patched copy (`make formal-mutants-eco1`, 6 proved and the observable control
-  refuted, about 11 minutes on 4 cores), among them `c_insert` inverted, which
+  check (28 of 30 caught), on the released RTL, on the patched copy and on the
+  grade's copy, which equals the patched one. Neither can be seen at the
+  ports. The six survivors of the draws of the default and of seeds 3 and 4
+  have a formal proof from reset that no output or macro pin changes, on the
+  released RTL (`make formal-mutants`, run R03) and on the patched copy
+  (`make formal-mutants-eco1`), among them `c_insert` inverted, which
   `d_insert` now reads. The proofs hold the scan pins low.
 - The project's own proof of the 1.2 netlist against the patched RTL pairs the
   spare flop with `u_ingress.d_insert` by name, from the register list that the
   ECO writes; without it the proof finds no partner for the flop and ends with
   no answer. Sign-off's equiv and rtl checks need no such help.
-- Margins are thin: 13.1 ps of hold at FF (12.6 ps on 1.1), 0.39 points of
-  static drop on VDD, and 0.7 um of spare reach at the north end of channel
-  leaf2:leaf3. SRAM paths, power and drop are estimates.
+- Margins of the 805.66 MHz block are thin: 13.1 ps of hold at FF (12.6 ps on
+  1.1), 0.39 points of static drop on VDD, and 0.7 um of spare reach at the
+  north end of channel leaf2:leaf3. SRAM paths, power and drop are estimates.
 - The LEF abstract obstructs the whole die on every layer from M1 to M7, so the
   chip routes nothing over the block.
 
@@ -106,6 +142,13 @@ RTL freeze: the RTL is frozen at commit 623a0cf. The outline is fixed: the die
 and core margin are settings of the floorplan stage.
 
 ## Release
+
+Release 1.3 is commit 2fc4ddf, the 1 GHz grade of release 1.2: the same
+function, latency in cycles, ports, pins, pin order and outline, at a
+1000 ps clock with the port budgets of 450 ps (`upd_*`) and 500 ps (`tob_*`)
+(integration notes, section 10). Its views are in `handoff/1g/` (LEF and pin
+order equal to 1.1's), and `make 1g-handoff` builds them with the GDS, netlist
+and SPEF. Releases 1.1 and 1.2 stay as released.
 
 Release 1.2 is commit cfad222. It is a metal-only ECO on release 1.1 that sets
 record bit 112 in a top-of-book record of an accepted removal (interface,
@@ -126,6 +169,9 @@ release 1.1 stay in `handoff/`.
 | after 1.1 | R16 | 7c45b69 | `make signoff` | SIGNOFF PASS, own checks PASS, GDS equal to R14's |
 | 1.2 | R18 | cfad222 | `make signoff` (1.1 and the ECO) | SIGNOFF PASS twice, own checks PASS on both layouts |
 | 1.2 | R18 | cfad222 | `--release` on both configurations | SIGNOFF PASS twice, nothing open |
+| 1.3 | R19 | 806784c | `signoff run signoff/price_index_1g.toml --record` | SIGNOFF PASS, own timing model check missed |
+| 1.3 | R21 | 2fc4ddf | `make signoff` (1.1, the ECO and the grade) | SIGNOFF PASS three times; own checks PASS on 1.1 and 1.2, timing model check missed on the grade; GDS of 1.1 and 1.2 equal to R14's and R18's |
+| 1.3 | R21 | 2fc4ddf | `signoff run signoff/price_index_1g.toml --release` | SIGNOFF PASS, nothing open |
 
 Release 1.0 (commit 3f059b6) had no spare cells. Its figures were +54.2 ps of
 setup at SS, +14.6 ps of hold at FF, 298.2 ps of insertion delay and 38.0 ps
@@ -145,12 +191,15 @@ The command that CI runs, and the one to run before a landing:
 
 It checks that the committed test cases equal the reference model's, runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the
-released sources and on the patched copy of release 1.2, takes the flow through
-global placement, holds the placed design to its floorplan targets, proves the
-placed netlist equal to the RTL, and runs the early sign-off on the placed DEF.
+released sources, on the patched copy of release 1.2 and on the 1 GHz grade's
+copy, takes the flow of the block and of the grade through global placement,
+holds each placed design to its floorplan targets, proves each placed netlist
+equal to its RTL, and runs the early sign-off on each placed DEF.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, runs the project's own scripts and the full sign-off, and then
-does the same for the release 1.2 ECO on that layout (`make eco1-signoff`).
+hand-off views, runs the project's own scripts and the full sign-off, does the
+same for the release 1.2 ECO on that layout (`make eco1-signoff`, with the
+1.2 layer digest), and then for the 1 GHz grade (`make 1g-signoff`). Any flow
+or check target runs on the grade as `make 1g-TARGET`.
 `make model` runs the Murphi models, and `make formal-mutants` and
 `make formal-mutants-eco1` the mutant proofs on the released RTL and on the
 patched copy (all outside CI).
@@ -170,14 +219,15 @@ also gives their versions; nothing outside `tools/` names them.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `eco/` | release 1.2: patches of the RTL, model, case generator and testbench, design file of the patched copy, make rules of the ECO |
+| `grade/` | release 1.3, the 1 GHz grade: make rules and design file of the grade's copy |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and SRAM simulation models |
 | `model/` | Python reference model and Murphi models |
 | `tests/` | case generator, generated cases, mutant proofs |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | flow stages, settings by stage, stack reduction, hand-off views |
-| `handoff/` | committed hand-off views of release 1.1: LEF, Liberty of each mode at SS and FF, SDC of each mode, pin order, base-layer and layer digests; those of release 1.2 in `handoff/eco1/` |
+| `constraints/` | SDC of the `func` and `shift` modes; the grade's `func` SDC in `constraints/1g/` |
+| `flow/` | flow stages, settings by stage (the grade's in `settings_1g.mk`), stack reduction, hand-off views |
+| `handoff/` | committed hand-off views of release 1.1: LEF, Liberty of each mode at SS and FF, SDC of each mode, pin order, base-layer and layer digests; those of release 1.2 in `handoff/eco1/` with its layer digest, those of the grade in `handoff/1g/` |
 | `scripts/` | the project's own sign-off scripts |
-| `signoff/` | sign-off configurations of releases 1.1 and 1.2, locked limits, feed points |
+| `signoff/` | sign-off configurations of releases 1.1, 1.2 and 1.3, locked limits of both grades, feed points, pending rows |
 | `runs/` | table of runs, run records, pictures and report excerpts |
 | `tools/` | tool-specific commands and scripts |
