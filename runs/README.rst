@@ -70,7 +70,7 @@ R20.
    R19  1 GHz grade: trial,       +54.4 ps     0        +10.3 ps    3 edges, one      0      3,579 um2 of cells, 800
         first pass and closure,                         (FF)        track each, with         spares, drop VDD 2.88%,
         sign-off PASS                                               free tracks              VSS 2.65%
-   R20  sign-off DRC of 16         --           --       --          --                0      388 of 532 windows read,
+   R20  sign-off DRC of 16        --           --       --          --                0      388 of 532 windows read,
         draws on the 1 GHz                                                                   1 GHz grade layout
         grade
    R21  release 1.3: make         +54.4 ps     0        +10.3 ps    3 edges, as R19   0      as R19; 1.1 and 1.2 GDS
