@@ -41,12 +41,12 @@ are estimates.
 | Update-to-output latency | fixed, at most 24 cycles | 20 cycles (24.8 ns) | the same | 20 cycles (20.0 ns) | bench |
 | Throughput | one update per 4 cycles | 4.0 cycles per update | the same | 4.0 cycles per update | bench, workload run |
 | Static IR drop | at most 3% a rail | VDD 2.61%, VSS 2.33% (estimate) | at most 3%, SRAM power x 1000/805.66 | VDD 2.88% (20.1 mV), VSS 2.65% (estimate) | sign-off ir |
-| Power on the workload | none | 144.7 mW (estimate) | none | 179.0 mW (estimate) | sign-off power |
+| Power on the workload | none | 144.7 mW on 1.1 (run R14, estimate) | none | 179.0 mW (estimate) | sign-off power |
 | Feed points | M7, 40 um pitch a rail | 35 a rail, all on a 40 um lattice | the same | the same points | flow, sign-off ir |
 | Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | none | 0 shapes | own layer and mask checks |
 | Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um, core 265.842 x 175.770 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | sign-off goals, frozen |
 | Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | reported | 51.9% at the floorplan, 53.2% final | flow, own script |
-| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations | clean | 0 judged markers, LVS pass, 0 violations; 388 of 532 windows read (run R20) | sign-off drc, lvs, routing |
+| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read on 1.1 (run R13), every window of the ECO's nets on 1.2 (run R17) | clean | 0 judged markers, LVS pass, 0 violations; 388 of 532 windows read (run R20) | sign-off drc, lvs, routing |
 | Cells | at most 1.5 x 36,000 | 17,611 synthesized, 23,349 placed | the same | 17,574 synthesized, 23,601 placed | sign-off size |
 | Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | the same | 50 clusters, 800 cells; 28.8 um | own spare check |
 | Coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | sign-off coverage |
