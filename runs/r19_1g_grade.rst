@@ -105,7 +105,10 @@ the supply pins of release 1.1, and were taken.
 =========
 
 With the M5 grid, the BUFx8 scan-enable tree and the HB cells, the layout
-routed with 0 violations, and the sign-off run with ``--record`` gave:
+routed with 0 violations. The ECO stage on the routed and extracted database
+(``flow/eco.tcl``) found 10 hold ends under its margin of 10 ps and no setup
+end, inserted 355 hold buffers and routed them again with 0 violations. The
+sign-off run with ``--record`` then gave:
 
 .. code-block:: text
 
