@@ -24,6 +24,10 @@ SYNTHESIZE = SYNTH_THREADS=$(THREADS) DONT_USE="$(DONT_USE)" \
 # $(call ROUTER,SCRIPT,LOG)
 ROUTER = laypnr -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1)
 
+# Sessions that must time a gate's inputs on one net one by one, as sign-off
+# does, source this file (the 1 GHz grade's timing models)
+ROUTER_ONE_BY_ONE = tools/timing_one_by_one.tcl
+
 # Pictures and Python scripts run in OpenROAD, which the router's databases
 # reach only as DEF.
 # $(call LAYOUT_PYTHON,SCRIPT,LOG)
