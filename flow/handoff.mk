@@ -40,27 +40,34 @@ $(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC):
 HANDOFF_LIFT_CASE_func  =
 HANDOFF_LIFT_CASE_shift = scan_en
 
+# A settings file may name a router script that the model sessions source
+# after loading the design (the 1 GHz grade times a gate's inputs on one net
+# one by one, as sign-off does). The block's settings name none.
+HANDOFF_MODEL_TIMING ?=
+
 # $(call handoff_model,MODE,CORNER,SDC,LOG)
 handoff_model = HANDOFF_CORNER=$(2) HANDOFF_MODEL_MODE=$(1) HANDOFF_MODEL_SDC=$(3) \
-  HANDOFF_LIFT_CASE="$(HANDOFF_LIFT_CASE_$(1))" $(call ROUTER,flow/handoff.tcl,$(4)) > /dev/null || { tail -20 $(4); exit 1; }
+  HANDOFF_LIFT_CASE="$(HANDOFF_LIFT_CASE_$(1))" HANDOFF_MODEL_TIMING="$(HANDOFF_MODEL_TIMING)" \
+  $(call ROUTER,flow/handoff.tcl,$(4)) > /dev/null || { tail -20 $(4); exit 1; }
 
 # One router session a mode and corner
 $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN).lef &: $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.spef \
-                                                              $(HANDOFF_SDC) flow/handoff.tcl $(COMMON_TCL)
+                                                              $(HANDOFF_SDC) flow/handoff.tcl $(COMMON_TCL) \
+                                                              $(HANDOFF_MODEL_TIMING)
 	@echo "flow: hand-off views at SS"
 	@$(call handoff_model,func,SS,$(HANDOFF_SDC),$(LOG_DIR)/handoff_ss.log)
 
-$(HANDOFF_DIR)/$(DESIGN)_ff.lib: $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.spef $(HANDOFF_SDC) flow/handoff.tcl $(COMMON_TCL)
+$(HANDOFF_DIR)/$(DESIGN)_ff.lib: $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.spef $(HANDOFF_SDC) flow/handoff.tcl $(COMMON_TCL) $(HANDOFF_MODEL_TIMING)
 	@echo "flow: hand-off views at FF"
 	@$(call handoff_model,func,FF,$(HANDOFF_SDC),$(LOG_DIR)/handoff_ff.log)
 
 $(HANDOFF_DIR)/$(DESIGN)_shift_ss.lib: $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.spef $(HANDOFF_SHIFT_SDC) \
-                                       flow/handoff.tcl $(COMMON_TCL)
+                                       flow/handoff.tcl $(COMMON_TCL) $(HANDOFF_MODEL_TIMING)
 	@echo "flow: hand-off model of mode shift at SS"
 	@$(call handoff_model,shift,SS,$(HANDOFF_SHIFT_SDC),$(LOG_DIR)/handoff_shift_ss.log)
 
 $(HANDOFF_DIR)/$(DESIGN)_shift_ff.lib: $(FLOW_DIR)/13_final.odb $(FLOW_DIR)/13_final.spef $(HANDOFF_SHIFT_SDC) \
-                                       flow/handoff.tcl $(COMMON_TCL)
+                                       flow/handoff.tcl $(COMMON_TCL) $(HANDOFF_MODEL_TIMING)
 	@echo "flow: hand-off model of mode shift at FF"
 	@$(call handoff_model,shift,FF,$(HANDOFF_SHIFT_SDC),$(LOG_DIR)/handoff_shift_ff.log)
 

@@ -57,6 +57,10 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     read_constraints $::env(HANDOFF_MODEL_SDC)
     read_spef $flow_dir/13_final.spef
 
+    # A router script of the settings, such as the 1 GHz grade's timing of a
+    # gate's inputs on one net one by one, as sign-off does
+    if {$::env(HANDOFF_MODEL_TIMING) ne ""} { source $::env(HANDOFF_MODEL_TIMING) }
+
     # Held ports that get arcs of their own
     foreach port $::env(HANDOFF_LIFT_CASE) { unset_case_analysis [get_ports $port] }
 

@@ -65,6 +65,11 @@ export STITCH_TIDY       = flow/idle_cells.tcl
 # ==============================================================================
 
 HANDOFF_COMMITTED    = handoff/1g
+# The models are timed as sign-off times the block: a gate's inputs on one
+# net switch one by one. With the router's default (together) the models
+# asked 19.7 ps more hold at upd_valid and 10.7 ps more setup at scan_en in
+# shift than the block's flat timing, and the model check failed there.
+HANDOFF_MODEL_TIMING = $(ROUTER_ONE_BY_ONE)
 
 # ==============================================================================
 # Power grid
