@@ -319,13 +319,20 @@ The drop is the block's share of the 3% limit, and the chip's own drop to the
 feed points adds to it. The feed points are those of section 6. The grid adds
 wider and denser M5 straps to that of release 1.1, which the chip does not see.
 
-The grade's Liberty models are written as in section 1. At two ports they ask
-more margin than the block's own timing: the hold of ``upd_valid`` by 19.7 ps
-at SS and up to 10.4 ps at FF, and the setup of ``scan_en`` in the shift models
-by 10.7 ps at SS and 5.5 ps at FF. Every other figure agrees within 2 ps. A
-chip that meets these models therefore meets the block's timing, with that
-much margin lost at the two ports. At ``upd_valid`` one AO32 cell takes the
-port's net on two inputs, and the timer that writes the models takes its
-fastest arc (59.3 ps at SS) where the block's own timer takes a state-dependent
-arc (80.5 ps). The cause at ``scan_en`` is open.
+The grade's Liberty models are written as in section 1, with one setting of
+their own: the router times the inputs of a gate that carry one signal one by
+one, as sign-off's timer does. By default it times them as switching together,
+and at two ports that changes the models. One AO32 takes the net of
+``upd_valid`` on two inputs (A2 and A3), and timed together it reads 59 ps at SS
+where its Liberty arcs give 82 to 92 ps. In mode shift an AO332 before the chip
+enable of SRAM ``u_lb_mem`` takes the inverted ``scan_en`` on two inputs (B1
+and C1): timed together its rise reads 104.4 ps at SS, one by one 94.5 ps.
+Models written with the default asked 19.7 ps more hold at ``upd_valid`` at SS
+(up to 10.4 ps at FF) and 10.7 ps more setup at ``scan_en`` in mode shift at SS
+(5.5 ps at FF) than sign-off's timing of the block. The committed models agree
+with the block within 1.8 ps at SS and 0.4 ps at FF (own model check, run R22).
+A chip timer that times such inputs together should allow the hold of
+``upd_valid`` those 19.7 ps (SS) more, and the setup of ``scan_en`` in shift
+10.7 ps more. The models of releases 1.1 and 1.2 were written with the default
+and agree with their blocks within 2.1 ps.
 
