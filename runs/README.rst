@@ -78,4 +78,14 @@ R20.
         the grade, release bars
         PASS, own model check
         missed
+   R22  1 GHz grade: models       +54.4 ps     0        +10.3 ps    as R19            0      model differences 1.8 ps
+        timed as sign-off times                         (FF)                                 at most; DRC windows: see
+        them, own checks and                                                                 record
+        sign-off PASS; more DRC
+        draws
+   R23  release 1.3: make         +54.4 ps     0        +10.3 ps    3 edges, as R19   0      as R19; GDS of 1.1, 1.2 and
+        signoff of 1.1, 1.2 and                         (FF)                                 the grade equal to R14's,
+        the grade, every own                                                                 R18's and R19's
+        check and the release
+        bars PASS
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

@@ -21,8 +21,8 @@ which rebuilt release 1.1 from the RTL to GDS and its hand-off views, applied
 the removal-flag ECO to that layout, and ran the project's own scripts and the
 whole sign-off on both. The column gives release 1.2; release 1.1's figures are
 equal but where the Release section says otherwise. The 1 GHz grade's figures
-come from run R21 (`make signoff` from a clean checkout of commit 2fc4ddf),
-which built the grade after 1.1 and 1.2, and equal those of run R19. Figures
+come from run R23 (`make signoff` from a clean checkout of commit c52f245),
+which built the grade after 1.1 and 1.2, and equal those of runs R19 and R21. Figures
 that rest on the SRAMs' typical-only timing view or on their estimated power
 are estimates.
 
@@ -51,7 +51,7 @@ are estimates.
 | Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | the same | 50 clusters, 800 cells; 28.8 um | own spare check |
 | Coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | sign-off mutants |
-| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.5 ps | the same | **missed** at two ports: `upd_valid` hold 19.7 ps (SS), `scan_en` setup in shift 10.7 ps (SS); every other figure within 2 ps | own model check |
+| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.5 ps | the same | func 1.7 ps (SS), 0.3 ps (FF); shift 1.8 ps, 0.4 ps (runs R22, R23) | own model check |
 
 Release 1.2 also holds its ECO to release 1.1: 0 cells added, removed, moved
 or resized and 18 nets rerouted (sign-off frozen and goals), base layers, pins,
@@ -62,20 +62,20 @@ both supply nets wired as in 1.1 (own wiring check).
 ## State
 
 Releases 1.1 and 1.2 are signed off under the limits as they now stand (run
-R18, commit cfad222), and they rebuild unchanged: run R21 rebuilt both to the
+R18, commit cfad222), and they rebuild unchanged: run R23 rebuilt both to the
 GDS of runs R14 and R18 byte for byte and compared each with its committed
 layer digest. The RTL, testbench and test cases are those of release 1.0 and
 are held by the lock. Release 1.2's change to them is a patch in `eco/eco1/`
 that make applies to a copy in `build/eco1/src`.
 
-Release 1.3, the 1 GHz grade (`signoff/price_index_1g.toml`), passes the whole
-sign-off and its release bars under its locked limits with nothing open
-(SIGNOFF PASS in runs R19 and R21, commit 2fc4ddf). It is the RTL of release
+Release 1.3, the 1 GHz grade (`signoff/price_index_1g.toml`), is signed off:
+it passes the whole sign-off, its release bars with nothing open and every own
+check of the project (run R23, commit c52f245, from a clean checkout). It is the RTL of release
 1.2 with no patch of its own: synthesis at 1000 ps in LVT met the period at the
 trial placement (run R19). Its settings and functional SDC are files of its own
 (`flow/settings_1g.mk`, `constraints/1g/func.sdc`), and its build is under
-`build/1g`. It is not signed off in full: the project's own timing model check
-misses at two ports (below), which stands in `signoff/pending`.
+`build/1g`. Its timing models are written with the router timing a gate's
+inputs on one net one by one, as sign-off's timer does (run R22).
 
 Closed: the specification and review tables, both Murphi models, the reference
 model, the RTL at full size with NUM_INSTRUMENTS = 64, the testbench with ten
@@ -86,21 +86,18 @@ timing models of both modes with their clock tree arcs held to the block (run
 R15), the base-layer and layer digests of 1.1 and 1.2, the removal-flag ECO of
 release 1.2 with its own sign-off, masks and views (runs R17 and R18), every
 DRC window of the release 1.1 layout read by seeded sign-off runs (run R13),
-and the 1 GHz grade's trial, grid, layout, views and sign-off (runs R19 and
-R21).
+and the 1 GHz grade's trial, grid, layout, views, own checks and sign-off
+(runs R19, R22 and R23).
 
 Open, and weak points:
 
-- The 1 GHz grade's timing models ask more than the block's own timing at two
-  ports, against the 5 ps that the project's model check allows: the hold of
-  `upd_valid` by 19.7 ps at SS and up to 10.4 ps at FF (both modes), and the
-  setup of `scan_en` in the shift models by 10.7 ps at SS and 5.5 ps at FF.
-  Every other figure agrees within 2 ps, and the models err on the safe side.
-  At `upd_valid` synthesis drives two inputs of one AO32 (before `in_valid`)
-  from one net; the router's timer, which writes the models, takes that
-  cell's fastest arc (59.3 ps at SS), the open timer of the check a
-  state-dependent one (80.5 ps). The cause at `scan_en` was not found.
-  `make 1g-own-checks`, and with it `make signoff`, fail on the check.
+- The grade's models follow sign-off's timer, which times a gate's inputs on
+  one net one by one. A timer that times them as switching together (the
+  router's default) reads the hold of `upd_valid` 19.7 ps stricter at SS and
+  the setup of `scan_en` in mode shift 10.7 ps stricter (integration notes,
+  section 10). Which reading is nearer to silicon was not studied. The models
+  of 1.1 and 1.2 were written with that default and agree with their blocks
+  within 2.1 ps.
 - The grade's global route stage accepts up to four gcell edges one track over
   the 25% reserve (three in the final layout, beside MP1's pin edge and in
   channel B); the detailed route ends with 0 violations. The pointer-select
@@ -143,7 +140,7 @@ and core margin are settings of the floorplan stage.
 
 ## Release
 
-Release 1.3 is commit 2fc4ddf, the 1 GHz grade of release 1.2: the same
+Release 1.3 is commit c52f245, the 1 GHz grade of release 1.2: the same
 function, latency in cycles, ports, pins, pin order and outline, at a
 1000 ps clock with the port budgets of 450 ps (`upd_*`) and 500 ps (`tob_*`)
 (integration notes, section 10). Its views are in `handoff/1g/` (LEF and pin
@@ -172,6 +169,9 @@ release 1.1 stay in `handoff/`.
 | 1.3 | R19 | 806784c | `signoff run signoff/price_index_1g.toml --record` | SIGNOFF PASS, own timing model check missed |
 | 1.3 | R21 | 2fc4ddf | `make signoff` (1.1, the ECO and the grade) | SIGNOFF PASS three times; own checks PASS on 1.1 and 1.2, timing model check missed on the grade; GDS of 1.1 and 1.2 equal to R14's and R18's |
 | 1.3 | R21 | 2fc4ddf | `signoff run signoff/price_index_1g.toml --release` | SIGNOFF PASS, nothing open |
+| 1.3 | R22 | ed6f9ef | `make 1g-signoff` (models timed as sign-off times them) | SIGNOFF PASS, own checks PASS |
+| 1.3 | R23 | c52f245 | `make signoff` (1.1, the ECO and the grade) | SIGNOFF PASS three times, own checks PASS on all three; GDS of 1.1, 1.2 and the grade equal to R14's, R18's and R19's |
+| 1.3 | R23 | c52f245 | `signoff run signoff/price_index_1g.toml --release` | SIGNOFF PASS, nothing open |
 
 Release 1.0 (commit 3f059b6) had no spare cells. Its figures were +54.2 ps of
 setup at SS, +14.6 ps of hold at FF, 298.2 ps of insertion delay and 38.0 ps
