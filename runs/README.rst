@@ -21,8 +21,8 @@ signoff.csv is written by the sign-off command's ``--record`` option, its rows
 of ``price_index`` in run R11, those of ``price_index_eco1`` on the build that
 run R18 repeated and those of ``price_index_1g`` in run R19, and
 r13_drc_windows.txt and r17_eco1_drc_windows.txt by ``scripts/drc_windows.py``
-(``make drc-windows``) in runs R13 and R17, as is r20_1g_drc_windows.txt in run
-R20.
+(``make drc-windows``) in runs R13 and R17, as are r20_1g_drc_windows.txt in run
+R20 and r22_1g_drc_windows.txt in run R22.
 
 .. table:: Runs
 
@@ -79,8 +79,8 @@ R20.
         PASS, own model check
         missed
    R22  1 GHz grade: models       +54.4 ps     0        +10.3 ps    as R19            0      model differences 1.8 ps
-        timed as sign-off times                         (FF)                                 at most; DRC windows: see
-        them, own checks and                                                                 record
+        timed as sign-off times                         (FF)                                 at most; 473 of 532 DRC
+        them, own checks and                                                                 windows read
         sign-off PASS; more DRC
         draws
    R23  release 1.3: make         +54.4 ps     0        +10.3 ps    3 edges, as R19   0      as R19; GDS of 1.1, 1.2 and

@@ -46,7 +46,7 @@ are estimates.
 | Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | none | 0 shapes | own layer and mask checks |
 | Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um, core 265.842 x 175.770 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | sign-off goals, frozen |
 | Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | reported | 51.9% at the floorplan, 53.2% final | flow, own script |
-| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read on 1.1 (run R13), every window of the ECO's nets on 1.2 (run R17) | clean | 0 judged markers, LVS pass, 0 violations; 388 of 532 windows read (run R20) | sign-off drc, lvs, routing |
+| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read on 1.1 (run R13), every window of the ECO's nets on 1.2 (run R17) | clean | 0 judged markers, LVS pass, 0 violations; 473 of 532 windows read (runs R20, R22) | sign-off drc, lvs, routing |
 | Cells | at most 1.5 x 36,000 | 17,611 synthesized, 23,349 placed | the same | 17,574 synthesized, 23,601 placed | sign-off size |
 | Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | the same | 50 clusters, 800 cells; 28.8 um | own spare check |
 | Coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | sign-off coverage |
@@ -103,10 +103,10 @@ Open, and weak points:
   channel B); the detailed route ends with 0 violations. The pointer-select
   logic of all four MP banks crowds channel A at MP1's pin edge.
 - The grade's drop on VDD is 20.1 mV, 0.1 mV over the aim of 20 mV and within
-  the limit of 21 mV, and its hold at FF is +10.3 ps. Sixteen seeded sign-off
-  DRC runs read 388 of the 532 windows of the grade's layout with no judged
-  marker (run R20); the other 144, most over the SRAM columns and at the die's
-  edge, are open.
+  the limit of 21 mV, and its hold at FF is +10.3 ps. Thirty-four seeded sign-off
+  DRC runs read 473 of the 532 windows of the grade's layout with no judged
+  marker (runs R20 and R22); the other 59, most at the die's edge and over the
+  SRAM columns, are open.
 - The sign-off DRC reads 107 of the die's 532 windows a run, drawn with a
   strong bias toward the logic channels. Run R13 read all 532 windows of the
   release 1.1 layout over 186 runs, and run R17 the six windows that the ECO's
