@@ -46,7 +46,8 @@ GRADE_1G_CONFIG := signoff/price_index_1g.toml
 # Function of the grade's copy
 # ==============================================================================
 
-.PHONY: 1g-function 1g-own-checks 1g-signoff 1g-signoff-record
+.PHONY: 1g-function 1g-own-checks 1g-signoff 1g-signoff-record 1g-check-layer-digest 1g-check-layer-digest-bad \
+        1g-layer-digest-update
 
 # The locked testbench with the patch of 1.2 and the cases of its model, at
 # the grade's period of 1.0 ns
@@ -71,6 +72,28 @@ GRADE_1G_CHECK_VARS = CHECK_DIR=$(GRADE_1G_DIR)/checks CHECK_SDC_func=constraint
 	@$(GRADE_1G_MAKE) own-checks $(GRADE_1G_CHECK_VARS)
 
 # ==============================================================================
+# Layer digest of release 1.3
+# ==============================================================================
+
+# Written from the GDS of the grade's sign-off in run R19, and compared with
+# every rebuild of that layout, as the layers of 1.1 and 1.2 are
+GRADE_1G_GDS          = $(GRADE_1G_DIR)/13_final.gds
+GRADE_1G_LAYER_DIGEST = handoff/1g/$(DESIGN)_layers.digest
+
+1g-check-layer-digest: $(GRADE_1G_STAMP) $(GRADE_1G_LAYER_DIGEST)
+	@$(GRADE_1G_MAKE) gds
+	@$(LAYER_DIGEST) compare --committed $(GRADE_1G_LAYER_DIGEST) --gds $(GRADE_1G_GDS) --lyt $(CHECK_LAYER_MAP)
+
+1g-check-layer-digest-bad: $(GRADE_1G_STAMP) $(GRADE_1G_LAYER_DIGEST)
+	@$(GRADE_1G_MAKE) gds
+	$(call layer_digest_bad,$(GRADE_1G_GDS),$(GRADE_1G_LAYER_DIGEST),$(ECO_CHECK_BAD_DIR)/1g_layers)
+
+1g-layer-digest-update: $(GRADE_1G_STAMP)
+	@$(GRADE_1G_MAKE) gds
+	@$(LAYER_DIGEST) write --gds $(GRADE_1G_GDS) --lyt $(CHECK_LAYER_MAP) --out $(GRADE_1G_LAYER_DIGEST) \
+	  --target 1g-layer-digest-update
+
+# ==============================================================================
 # Sign-off of the grade
 # ==============================================================================
 
@@ -78,6 +101,7 @@ GRADE_1G_CHECK_VARS = CHECK_DIR=$(GRADE_1G_DIR)/checks CHECK_SDC_func=constraint
 # verdicts are on record; the target then fails on the own checks
 1g-signoff: $(GRADE_1G_STAMP)
 	@$(GRADE_1G_MAKE) layout handoff equiv-final power-sources-check
+	@$(MAKE) --no-print-directory 1g-check-layer-digest
 	@status=0; $(MAKE) --no-print-directory 1g-own-checks || status=$$?; \
 	signoff run $(GRADE_1G_CONFIG) --out $(GRADE_1G_DIR)/signoff/price_index_1g || exit $$?; \
 	if [ $$status -ne 0 ]; then echo "1g: own checks FAIL"; exit $$status; fi
