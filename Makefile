@@ -26,6 +26,7 @@ include model/model.mk
 include scripts/eco_checks.mk
 include eco/eco1.mk
 include grade/1g.mk
+include derivative/compact.mk
 
 .PHONY: help ci signoff-function signoff-early signoff signoff-record lock
 

@@ -20,6 +20,17 @@ foreach corner {ss ff} { read_spef -corner $corner $flow_dir/11_fill.spef }
 report_corner_slacks eco_before
 set misses [count_misses eco_before]
 
+# scan_en is a constant to the timer in both modes. Where the settings ask for
+# it, the slew of the logic that it feeds, which sign-off judges, is counted
+# and repaired with its case analysis lifted, as at global route.
+if {$::env(ECO_LIFT_SCAN_EN)} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_en_slew [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    puts "eco_before: $scan_en_slew slew misses with scan_en free"
+    incr misses $scan_en_slew
+}
+
 # ==============================================================================
 # Repair and incremental route
 # ==============================================================================
@@ -33,6 +44,11 @@ if {$misses} {
 
     global_route -start_incremental
     repair_design
+    if {$::env(ECO_LIFT_SCAN_EN)} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design
+        set_case_analysis 0 [get_ports scan_en]
+    }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
 

@@ -121,14 +121,24 @@ for text in words("FP_COLUMNS"):
         found.append(inst)
     columns.append({"name": name, "macros": found, "pins": side})
 
-channel_macro_text = env["FP_CHANNEL_MACRO"].split(":")
-channel_macro_key = ":".join(channel_macro_text[:2])
-channel_macro = macros.get(f"{channel_macro_text[2]}.u_macro")
-if channel_macro is None:
-    fail(f"no macro {channel_macro_text[2]}.u_macro in the netlist")
-channel_macro_pins = channel_macro_text[3]
+# A macro that stands alone: in a channel (channels west:east:name:pins), or
+# in the notch that a column's narrow macros leave on their far side
+# (column:name:pins)
+def lone_macro(setting):
+    text = env.get(setting, "").split(":")
+    if text == [""]:
+        return None, None, None
+    inst = macros.get(f"{text[-2]}.u_macro")
+    if inst is None:
+        fail(f"no macro {text[-2]}.u_macro in the netlist")
+    return ":".join(text[:-2]), inst, text[-1]
 
-placed = {plain(inst.getName()) for column in columns for inst in column["macros"]} | {plain(channel_macro.getName())}
+
+channel_macro_key, channel_macro, channel_macro_pins = lone_macro("FP_CHANNEL_MACRO")
+notch_column, notch_macro, notch_macro_pins = lone_macro("FP_COLUMN_MACRO")
+lone = {plain(inst.getName()) for inst in (channel_macro, notch_macro) if inst}
+
+placed = {plain(inst.getName()) for column in columns for inst in column["macros"]} | lone
 if placed != set(macros):
     fail(f"macros without a place: {sorted(set(macros) - placed)}; places without a macro: {sorted(placed - set(macros))}")
 
@@ -165,7 +175,8 @@ if set(channel_keys) != set(weights):
 halo = float(env["FP_MACRO_HALO"])
 least_piece = 14.0 + 2 * halo
 least = {key: least_piece for key in channel_keys}
-least[channel_macro_key] = um(channel_macro.getMaster().getWidth()) + 2 * least_piece
+if channel_macro:
+    least[channel_macro_key] = um(channel_macro.getMaster().getWidth()) + 2 * least_piece
 share = {key: free * weights[key] / total_weight for key in channel_keys}
 raised = {key for key in channel_keys if share[key] < least[key]}
 rest = free - sum(least[key] for key in raised)
@@ -213,6 +224,24 @@ for key, column in zip(gaps, columns + [None]):
         top = floor(top - height, row_height) - (0 if top == core_y1 else row_height)
         place(inst, snap(left, site_width), top, column["pins"])
         layout.append((column["name"], column["pins"], plain(inst.getName())))
+    if column["name"] == notch_column:
+        # Against the narrow macros, centred on their height, so that its pin
+        # edge faces the open side of the notch
+        narrow = [inst.getBBox() for inst in column["macros"] if um(inst.getMaster().getWidth()) < column_width]
+        if not narrow:
+            fail(f"column {notch_column} has no notch")
+        width = um(notch_macro.getMaster().getWidth())
+        height = um(notch_macro.getMaster().getHeight())
+        low = min(um(box.yMin()) for box in narrow)
+        high = max(um(box.yMax()) for box in narrow)
+        if column["pins"] == "east":
+            left = min(um(box.xMin()) for box in narrow) - abut_gap - width
+        else:
+            left = max(um(box.xMax()) for box in narrow) + abut_gap
+        if width > column_width - max(um(box.xMax() - box.xMin()) for box in narrow) - abut_gap or height > high - low:
+            fail(f"{plain(notch_macro.getName())} does not fit the notch of column {notch_column}")
+        place(notch_macro, snap(left, site_width), floor((low + high - height) / 2, row_height), notch_macro_pins)
+        layout.append(("notch", notch_column, plain(notch_macro.getName())))
     x += column_width
 
 # ==============================================================================

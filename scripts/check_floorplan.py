@@ -13,6 +13,7 @@ Exit 1 when a check fails, 2 when an input cannot be read.
 """
 
 import argparse
+import csv
 import re
 import sys
 
@@ -188,9 +189,16 @@ def main():
     core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     aspect = (x1 - x0) / (y1 - y0)
-    target_aspect = float(settings["FP_ASPECT"])
-    checks.check("outline", abs(aspect - target_aspect) < 0.02 and placed["die"] == floorplan["die"],
-                 f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.3f} (target {target_aspect}), as floorplanned")
+    if settings["FP_ASPECT"]:
+        target_aspect = float(settings["FP_ASPECT"])
+        checks.check("outline", abs(aspect - target_aspect) < 0.02 and placed["die"] == floorplan["die"],
+                     f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.3f} (target {target_aspect}), as floorplanned")
+    else:
+        # A slot's outline has no aspect target: the die is held to its size
+        width, height = float(settings["FP_DIE_WIDTH"]), float(settings["FP_DIE_HEIGHT"])
+        exact = abs(x1 - x0 - width) < 5e-4 and abs(y1 - y0 - height) < 5e-4 and x0 == 0 and y0 == 0
+        checks.check("outline", exact and placed["die"] == floorplan["die"],
+                     f"die {x1 - x0:.3f} x {y1 - y0:.3f} um (exactly {width:.3f} x {height:.3f}), as floorplanned")
 
     # In an outline fixed by an earlier release the starting utilization is
     # a result, reported with no target
@@ -207,7 +215,7 @@ def main():
         checks.check("starting utilization", abs(start - target) <= 0.01,
                      f"{100 * start:.1f}% of the core at the floorplan (target {100 * target:.0f}%)")
     now = utilization(placed, sizes, core_area)
-    ceiling = float(settings["PLACE_DENSITY"]) + 0.05
+    ceiling = float(settings.get("FP_PLACED_CEILING") or float(settings["PLACE_DENSITY"]) + 0.05)
     checks.check("placed utilization", start - 0.005 <= now <= ceiling,
                  f"{100 * now:.1f}% after placement and repair (at most {100 * ceiling:.0f}%)")
 
@@ -223,8 +231,10 @@ def main():
     for text in settings["FP_COLUMNS"].split():
         column, members, side = text.split(":")
         columns.append((column, [f"{member}.u_macro" for member in members.split(",")], side))
-    channel = settings["FP_CHANNEL_MACRO"].split(":")
-    expected = {name for _, names, _ in columns for name in names} | {f"{channel[2]}.u_macro"}
+    # Macros outside the columns, in a channel or a column's notch, as
+    # (name, pin side)
+    lone = [tuple(text.split(":")[-2:]) for text in (settings.get("FP_CHANNEL_MACRO"), settings.get("FP_COLUMN_MACRO")) if text]
+    expected = {name for _, names, _ in columns for name in names} | {f"{name}.u_macro" for name, _ in lone}
     checks.check("macro set", set(macros) == expected, f"{len(macros)} macros, {len(expected)} planned")
 
     wrong = []
@@ -233,9 +243,10 @@ def main():
             item = macros.get(name)
             if item is None or item["orient"] != wanted[side] or item["status"] != "FIXED":
                 wrong.append(name)
-    item = macros.get(f"{channel[2]}.u_macro")
-    if item is None or item["orient"] != wanted[channel[3]] or item["status"] != "FIXED":
-        wrong.append(f"{channel[2]}.u_macro")
+    for name, side in lone:
+        item = macros.get(f"{name}.u_macro")
+        if item is None or item["orient"] != wanted[side] or item["status"] != "FIXED":
+            wrong.append(f"{name}.u_macro")
     checks.check("macro orientation", not wrong, "pins face their channels, macros fixed" if not wrong else f"wrong: {wrong[:4]}")
 
     order = []
@@ -296,6 +307,35 @@ def main():
     pitch = float(settings["PIN_SOUTH_PITCH"])
     checks.check("clock pin", clock is not None and clock["at"] is not None and abs(clock["at"][0] - middle) <= pitch / 2,
                  f"clk at x = {clock['at'][0]:.3f}, middle {middle:.3f}" if clock and clock["at"] else "clk not placed")
+
+    # Pins held to an earlier release's pin order: the same edge and order,
+    # and on the west and east edges the same layer and y position
+    if settings.get("FP_PIN_REFERENCE"):
+        try:
+            with open(settings["FP_PIN_REFERENCE"], encoding="utf-8") as handle:
+                reference = list(csv.DictReader(handle))
+        except OSError as error:
+            reference = []
+            print(f"check_floorplan: cannot read the pin reference: {error}", file=sys.stderr)
+        placed_pins = {plain(name): pin for name, pin in signal_pins.items()}
+        moved = []
+        for edge in ("west", "east", "south"):
+            rows = sorted((row for row in reference if row["edge"] == edge), key=lambda row: int(row["order"]))
+            along = 0 if edge == "south" else 1
+            present = [row for row in rows if placed_pins.get(row["port"], {}).get("at")]
+            if len(present) != len(rows):
+                moved.append(f"{len(rows) - len(present)} {edge} ports missing")
+                continue
+            positions = [placed_pins[row["port"]]["at"][along] for row in present]
+            if positions != sorted(positions):
+                moved.append(f"{edge} order")
+            if edge != "south":
+                moved.extend(row["port"] for row in present
+                             if placed_pins[row["port"]]["layer"] != row["layer"]
+                             or abs(placed_pins[row["port"]]["at"][1] - float(row["y_um"])) > 1e-3)
+        checks.check("pin reference", bool(reference) and not moved,
+                     f"{len(reference)} ports in the order of {settings['FP_PIN_REFERENCE']}, west and east at its layers and y"
+                     if reference and not moved else f"differ: {moved[:4]}")
 
     # --------------------------------------------------------------------------
     # Layers
