@@ -38,10 +38,12 @@ help:
 	@echo "make handoff-update  the committed views in handoff/ from the built ones"
 	@echo "make own-checks the project's own sign-off scripts on the final layout"
 	@echo "make base-digest-update  the committed base-layer digest from the built layout (a release only)"
-	@echo "make signoff    the whole flow to GDS, the own scripts and the full sign-off, of 1.1 and of the 1.2 ECO"
+	@echo "make signoff    the whole flow to GDS, the own scripts and the full sign-off of every release"
 	@echo "make eco1-signoff  the release 1.2 ECO on the built 1.1 layout, its own scripts and its sign-off"
 	@echo "make 1g-signoff    the 1 GHz grade (release 1.3) to GDS, its own scripts and its sign-off"
 	@echo "make 1g-TARGET     any flow or check target above with the grade's settings (1g-place, 1g-handoff)"
+	@echo "make compact-signoff  the narrow derivative (release 1.4) to GDS, its own scripts and its sign-off"
+	@echo "make compact-TARGET   any flow or check target above with the derivative's settings"
 	@echo "make drc-windows DRC_WINDOWS_SEEDS='1 2 ...'  seeded sign-off DRC runs and the windows they read"
 	@echo "make model      Murphi models (outside CI)"
 
@@ -57,13 +59,14 @@ signoff-function:
 
 # Every stage to GDS, the hand-off views, the final proof and the project's own
 # scripts, then the whole sign-off run of release 1.1, and the same for the
-# release 1.2 ECO on that layout and for the 1 GHz grade. Each run's verdict is
-# its last line.
+# release 1.2 ECO on that layout, for the 1 GHz grade and for the narrow
+# derivative. Each run's verdict is its last line.
 signoff: layout handoff equiv-final power-sources-check
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/price_index
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory 1g-signoff
+	$(MAKE) --no-print-directory compact-signoff
 
 # The same, recording the main figures into runs/signoff.csv
 signoff-record: layout handoff equiv-final
@@ -77,7 +80,9 @@ signoff-early: $(FLOW_DIR)/6_place.def
 # ==============================================================================
 
 CI_STEPS = cases-check signoff-function eco1-function place check-floorplan power-sources-check equiv signoff-early \
-           1g-function 1g-place 1g-check-floorplan 1g-power-sources-check 1g-equiv 1g-signoff-early
+           1g-function 1g-place 1g-check-floorplan 1g-power-sources-check 1g-equiv 1g-signoff-early \
+           compact-place compact-check-floorplan compact-check-floorplan-wrong-die compact-power-sources-check \
+           compact-equiv compact-signoff-early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

@@ -22,7 +22,16 @@ COMPACT_MAKE      = $(MAKE) --no-print-directory GRADE_SETTINGS=$(COMPACT_SETTIN
 # own patches in name order
 compact-src: $(COMPACT_STAMP)
 
-$(COMPACT_STAMP): $(ECO1_STAMP) $(COMPACT_PATCHES)
+# The list of patches is rewritten only when it changes, so that a patch taken
+# away also renews the copy
+COMPACT_PATCH_LIST := $(COMPACT_DIR)/patches.txt
+
+$(COMPACT_PATCH_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(COMPACT_PATCHES) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(COMPACT_STAMP): $(ECO1_STAMP) $(COMPACT_PATCHES) $(COMPACT_PATCH_LIST)
 	@rm -rf $(COMPACT_SRC)
 	@mkdir -p $(COMPACT_SRC)
 	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/tests $(COMPACT_SRC)/

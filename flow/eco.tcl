@@ -20,15 +20,19 @@ foreach corner {ss ff} { read_spef -corner $corner $flow_dir/11_fill.spef }
 report_corner_slacks eco_before
 set misses [count_misses eco_before]
 
-# scan_en is a constant to the timer in both modes. Where the settings ask for
-# it, the slew of the logic that it feeds, which sign-off judges, is counted
-# and repaired with its case analysis lifted, as at global route.
-if {$::env(ECO_LIFT_SCAN_EN)} {
+# scan_en is a constant to the timer in both modes, so the slew in its tree,
+# which sign-off judges, is counted with its case analysis lifted. Where the
+# settings name a larger buffer, a miss there is also repaired below.
+proc scan_en_slew_misses {stage} {
     unset_case_analysis [get_ports scan_en]
-    set scan_en_slew [sta::max_slew_violation_count]
+    set count [sta::max_slew_violation_count]
     set_case_analysis 0 [get_ports scan_en]
-    puts "eco_before: $scan_en_slew slew misses with scan_en free"
-    incr misses $scan_en_slew
+    puts "$stage: $count slew misses with scan_en free"
+    return $count
+}
+
+if {$::env(ECO_SCAN_EN_BUFFER) ne ""} {
+    incr misses [scan_en_slew_misses eco_before]
 }
 
 # ==============================================================================
@@ -43,12 +47,28 @@ if {$misses} {
     }
 
     global_route -start_incremental
-    repair_design
-    if {$::env(ECO_LIFT_SCAN_EN)} {
-        unset_case_analysis [get_ports scan_en]
-        repair_design
-        set_case_analysis 0 [get_ports scan_en]
+
+    # Repair leaves the scan_en tree alone. Its buffers that drive other
+    # buffers of the tree carry its longest nets, and get the larger buffer.
+    if {$::env(ECO_SCAN_EN_BUFFER) ne ""} {
+        set larger [[ord::get_db] findMaster $::env(ECO_SCAN_EN_BUFFER)]
+        set resized 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match scan_en_buffer_* [$inst getName]]} continue
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal] && [string match scan_en_buffer_* [[$iterm getInst] getName]]} {
+                    $inst setDoNotTouch 0
+                    $inst swapMaster $larger
+                    $inst setDoNotTouch 1
+                    incr resized
+                    break
+                }
+            }
+        }
+        puts "eco: $resized buffers of the scan_en tree sized to $::env(ECO_SCAN_EN_BUFFER)"
     }
+
+    repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
 
@@ -81,6 +101,10 @@ if {$misses} {
     check_rows_filled
 }
 
+if {$::env(ECO_SCAN_EN_BUFFER) ne ""} {
+    estimate_parasitics -global_routing
+    scan_en_slew_misses eco_after
+}
 check_supplies
 check_scan_chains $report_dir/scan_chains.tsv
 

@@ -19,7 +19,7 @@ STAMP_DIR  = $(FLOW_DIR)/settings
 COMMON_TCL = flow/common.tcl
 
 .PHONY: flow kit synth floorplan taps grid scan place spares stitch cts groute route fill eco final gds \
-        shift-timing layout final-picture handoff drop congestion picture check-floorplan \
+        shift-timing layout final-picture handoff drop congestion picture check-floorplan check-floorplan-wrong-die \
         power-sources early-def clean-flow
 
 flow: place picture check-floorplan drop power-sources-check
@@ -37,7 +37,7 @@ FLOORPLAN_SETTINGS = FP_DIE_WIDTH FP_DIE_HEIGHT FP_CORE_MARGIN FP_MACRO_HALO FP_
 TAPS_SETTINGS      = TAP_CELL TAP_DISTANCE FP_MACRO_HALO
 GRID_SETTINGS      = PG_M5_WIDTH PG_M5_PITCH PG_M5_MACRO_PITCH PG_M6_WIDTH PG_M6_PITCH PG_M7_WIDTH PG_M7_PITCH
 SCAN_SETTINGS      = SCAN_TWINS
-PLACE_SETTINGS     = PLACE_DENSITY PLACE_SEED PLACE_GUIDES PLACE_GUIDE_WIDTH DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+PLACE_SETTINGS     = PLACE_DENSITY PLACE_SEED DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      MIN_CLOCK_LAYER LAYER_ADJUSTMENT MAX_SLVT_SHARE
 DROP_SETTINGS      = PG_FEED_PITCH PG_SUPPLY_VOLTS PG_DROP_LIMIT PG_MACRO_POWER
 SPARES_SETTINGS    = SPARE_CELLS SPARE_VT SPARE_FLOP SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_TIED_HIGH \
@@ -48,10 +48,10 @@ CTS_SETTINGS       = DONT_USE ROUTE_LAYER_ADJUSTMENTS CLOCK_ROOT_CELL CTS_BUFFER
                      CTS_TRUNK_LAYERS CTS_TEST_CLOCK CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
                      CLOCK_MAX_LATENCY CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN MAX_SLVT_SHARE
 GROUTE_SETTINGS    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS \
-                     GROUTE_ITERATIONS GROUTE_REROUTE SETUP_MARGIN HOLD_MARGIN
+                     GROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN
 ROUTE_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS ROUTE_LAYER_ADJUSTMENTS
 FILL_SETTINGS      = FILL_CELLS
-ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LIFT_SCAN_EN FILL_CELLS
+ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SCAN_EN_BUFFER FILL_CELLS
 FINAL_SETTINGS     = CLOCK_MAX_LATENCY CLOCK_MAX_SKEW MAX_SLVT_SHARE ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 define stage_stamp
@@ -146,19 +146,11 @@ $(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/4_grid.odb flow/scan_swap.tcl $(COMMON_TCL) 
 
 place: $(FLOW_DIR)/6_place.odb
 
-PLACE_GUIDE_FILE = $(if $(PLACE_GUIDES),$(REPORT_DIR)/place_guides.txt)
-
-$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/5_scan.odb flow/place.tcl $(PLACE_GUIDE_FILE) $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/place.txt
+$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/5_scan.odb flow/place.tcl $(COMMON_TCL) $(FUNC_SDC) $(STAMP_DIR)/place.txt
 	@echo "flow: 6_place"
 	@$(call ROUTER,flow/place.tcl,$(LOG_DIR)/6_place.log) > /dev/null || { tail -20 $(LOG_DIR)/6_place.log; exit 1; }
 
 $(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb ;
-
-$(FLOW_DIR)/5_scan.def: $(FLOW_DIR)/5_scan.odb ;
-
-$(REPORT_DIR)/place_guides.txt: $(FLOW_DIR)/5_scan.def flow/place_guides.py flow/session.py $(STAMP_DIR)/place.txt
-	@echo "flow: place guides"
-	@$(call LAYOUT_PYTHON,flow/place_guides.py,$(LOG_DIR)/place_guides.log) > /dev/null || { tail -20 $(LOG_DIR)/place_guides.log; exit 1; }
 
 # The placed DEF is what sign-off's early run reads
 early-def: $(FLOW_DIR)/6_place.def
@@ -329,6 +321,29 @@ check-floorplan: $(FLOW_DIR)/6_place.def scripts/check_floorplan.py
 	@python3 scripts/check_floorplan.py --settings flow/settings.mk $(GRADE_SETTINGS) \
 	  --floorplan $(FLOW_DIR)/2_floorplan.def --def $(FLOW_DIR)/6_place.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --report $(REPORT_DIR)/check_floorplan.txt
+
+# Seen to fail: the same check on copies of both DEFs whose die is 14 nm wider
+# (230.000 um for the derivative) must fail on the outline
+FLOORPLAN_BAD_DIR = $(FLOW_DIR)/floorplan_wrong_die
+
+check-floorplan-wrong-die: $(FLOW_DIR)/6_place.def scripts/check_floorplan.py
+	@rm -rf $(FLOORPLAN_BAD_DIR)
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	@for stage in 2_floorplan 6_place; do \
+	  awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	       /^DIEAREA/ && !done { $$7 = $$7 + 0.014 * units; done = 1 } { print }' \
+	    $(FLOW_DIR)/$$stage.def > $(FLOORPLAN_BAD_DIR)/$$stage.def; \
+	done
+	@grep -m1 '^DIEAREA' $(FLOORPLAN_BAD_DIR)/6_place.def
+	@status=0; python3 scripts/check_floorplan.py --settings flow/settings.mk $(GRADE_SETTINGS) \
+	  --floorplan $(FLOORPLAN_BAD_DIR)/2_floorplan.def --def $(FLOORPLAN_BAD_DIR)/6_place.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(FLOORPLAN_BAD_DIR)/check.txt 2>&1 || status=$$?; \
+	grep '^FAIL  outline' $(FLOORPLAN_BAD_DIR)/check.txt || true; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  outline' $(FLOORPLAN_BAD_DIR)/check.txt; then \
+	  echo "floorplan check of a wrong die: FAIL as expected"; \
+	else \
+	  echo "floorplan check of a wrong die: the check did not fail on the outline (exit $$status)"; exit 1; \
+	fi
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(KIT_DIR)

@@ -20,28 +20,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Global placement
 # ==============================================================================
 
-# Guided cells stay inside their region: the logic that serves one column's
-# macros alone is placed in the channel that their pins face
-if {$::env(PLACE_GUIDES) ne ""} {
-    set block [ord::get_db_block]
-    set guides [open $report_dir/place_guides.txt]
-    foreach line [split [string trim [read $guides]] "\n"] {
-        lassign $line kind name a b c d
-        if {$kind eq "#"} {
-            continue
-        } elseif {$kind eq "region"} {
-            set region [odb::dbRegion_create $block $name]
-            odb::dbBox_create $region [ord::microns_to_dbu $a] [ord::microns_to_dbu $b] \
-                                      [ord::microns_to_dbu $c] [ord::microns_to_dbu $d]
-            $region setRegionType INCLUSIVE
-            set group($name) [odb::dbGroup_create $region $name]
-        } else {
-            $group($name) addInst [$block findInst $a]
-        }
-    }
-    close $guides
-}
-
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # ==============================================================================

@@ -150,8 +150,6 @@ export ROUTE_LAYER_ADJUSTMENTS = M2-M5:0.25 M6-M7:0.10
 # Rounds against overflow; the router's own end after two rounds that gain
 # little left single edges over their reserve while tracks were free
 export GROUTE_ITERATIONS       = 100
-# A full route after repair where the incremental one leaves overflow
-export GROUTE_REROUTE          = 0
 
 # ==============================================================================
 # Placement
@@ -162,10 +160,6 @@ export GROUTE_REROUTE          = 0
 # that logic along the channels, so the crossings spread too.
 export PLACE_DENSITY    = 0.50
 export PLACE_SEED       = 1
-# Macros whose own logic is held to the channel that their pins face, one
-# comma-separated group a guide; none in the block
-export PLACE_GUIDES     =
-export PLACE_GUIDE_WIDTH = 4.32
 
 # ==============================================================================
 # Spare cells
@@ -247,8 +241,8 @@ export FILL_CELLS = $(foreach vt,$(VT_TAGS) SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_
 # Ends under these slacks on the extracted layout are repaired
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 10
-# Slew behind scan_en judged with its case analysis lifted
-export ECO_LIFT_SCAN_EN = 0
+# Buffer for the scan_en tree where its slew misses; none in the block
+export ECO_SCAN_EN_BUFFER =
 
 # ==============================================================================
 # Hand-off views

@@ -43,25 +43,6 @@ export FP_PLACED_CEILING = 0.64
 export FP_PIN_REFERENCE  = handoff/price_index_pins.csv
 
 # ==============================================================================
-# Placement
-# ==============================================================================
-
-# The pointer-select logic of MP2 and MP3 goes into channel mid2:leaf1 beside
-# their pins, so that channel root:mid1 holds only that of MP0 and MP1
-export PLACE_GUIDES      = g_mp[2].u_mp_mem,g_mp[3].u_mp_mem
-
-# ==============================================================================
-# Scan chains
-# ==============================================================================
-
-# The first full pass read 0.351 ns at the inputs of the scan_en tree's second
-# level at SS, over sign-off's 0.32 ns, as the 1 GHz grade did with BUFx4
-export SCAN_EN_BUFFER    = BUFx8_ASAP7_75t_R
-# Placement repair splits D from SI on some flops, as in the 1 GHz grade, so
-# stitching can leave the old SI net's driver idle
-export STITCH_TIDY       = flow/idle_cells.tcl
-
-# ==============================================================================
 # Power grid
 # ==============================================================================
 
@@ -78,6 +59,16 @@ export POWER_SOURCES_SIGNOFF = signoff/power_sources_compact.toml
 # 0.216 um, twice as dense over the macros.
 export PG_M5_WIDTH       = 0.216
 export PG_M5_MACRO_PITCH = 1.35
+
+# ==============================================================================
+# ECO on the routed layout
+# ==============================================================================
+
+# The first full pass read 0.351 ns at the inputs of the scan_en tree's second
+# level at SS, over sign-off's 0.32 ns. The ECO stage sizes the tree's upper
+# level on the extracted layout: a larger buffer in the whole tree moved
+# every later stage and left gcell edges over capacity at global route.
+export ECO_SCAN_EN_BUFFER = BUFx8_ASAP7_75t_R
 
 # ==============================================================================
 # Hand-off views

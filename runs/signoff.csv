@@ -35,6 +35,24 @@ price_index_1g,setup_slack_ns,0.054369
 price_index_1g,synth_cells,17574
 price_index_1g,timed_endpoints,23596
 price_index_1g,wire_length_um,416703
+price_index_compact,bench_cycles,13890
+price_index_compact,bench_cycles_per_update,4
+price_index_compact,bench_latency_cycles,20
+price_index_compact,bench_window_end_ns,17205.5
+price_index_compact,bench_window_start_ns,2311.1
+price_index_compact,cell_area_um2,3558.85
+price_index_compact,core_area_um2,39665.3
+price_index_compact,die_area_um2,41418.2
+price_index_compact,excepted_endpoints,0
+price_index_compact,exceptions,4
+price_index_compact,hold_slack_ns,0.012676
+price_index_compact,latency_spread_cycles,0
+price_index_compact,period_ns,1.2412
+price_index_compact,power_mw,144.49
+price_index_compact,setup_slack_ns,0.072349
+price_index_compact,synth_cells,17611
+price_index_compact,timed_endpoints,23588
+price_index_compact,wire_length_um,393249
 price_index_eco1,bench_cycles,13890
 price_index_eco1,bench_cycles_per_update,4
 price_index_eco1,bench_latency_cycles,20
