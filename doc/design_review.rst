@@ -237,7 +237,60 @@ and skew, the SRAMs' minimum period and hold, scan shift, the frame schedule
 counted in cycles, the bench's period argument, the free M6 tracks over the
 columns and the cell ceiling.
 
-6 Recomputed figures
+6 Review of the narrow derivative
+=================================
+
+Release 1.4 (specification, section 6.9) lays the function of release 1.2 out
+anew in a slot 230 um wide, so its plan went through the same review, on the
+requirements, the whole plan and the released design's floorplan script,
+settings, checks and run records. The findings are in the table below. No
+requirement was eased.
+
+.. table:: Findings on the narrow derivative
+
+   =====  ==========  =========================================  ===========================================  ========================================
+   Id     Severity    Failing case                               Fix                                          Covered by
+   =====  ==========  =========================================  ===========================================  ========================================
+   NR-1   serious     The plan let LB stay in a channel. The     LB leaves the channels for the 16.53 x 64    floorplan report of run R24 (LB in the
+                      225.666 um core leaves 91.45 um for five   um notch west of RB and MB in the root       notch, channels 16.15 to 23.00 um) and
+                      channels. Each needs at least 16.16 um     column, pins west. The record-select path    placed trial timing of run R24 (LB read
+                      and the one that holds LB 40.68 um, so     is timed on the placed trial before the      to ``best_record[9]`` at +191.3 ps)
+                      they need 105.3 um, and the floorplan      place is fixed. Free widths corrected.
+                      script exits on channel root:mid1 at 9.2
+                      um.
+   NR-2   serious     The floorplan check holds the aspect to    The derivative has the slot's outline, not   compact-check-floorplan in CI (61.1% at
+                      1.5 within 0.02 and placed utilization to  the block's 3:2 at 52%. Its check holds the  the start, 61.7% placed, run R24) and
+                      the placement density plus 5 points. The   die to exactly 229.986 x 180.090 um,         compact-check-floorplan-wrong-die in CI,
+                      derivative is 1.277:1 and starts at        reports the starting utilization and has a   which fails on the outline of a die
+                      61.2%, so both fail on every landing. No   separate placed ceiling (64%).               230.000 um wide
+                      die in the slot can be 3:2 or 52%.
+   NR-3   serious     Every sign-off configuration includes the  The derivative's configuration includes a    compact-power-sources-check in CI and in
+                      block's feed-point file, with 35 points    separate feed-point file,                    make signoff (30 points a rail, run
+                      up to x = 245.66 um, outside the new die.  signoff/power_sources_compact.toml, which    R24), with the block's file of 35 points
+                      The flow gives 30 points there, so the     its settings name.                           unchanged for releases 1.1 to 1.3
+                      feed-point check fails, and its update
+                      would overwrite the file of releases 1.1
+                      to 1.3.
+   NR-4   serious     The plan allowed an RTL patch but built    The derivative gets a separate copy,         rtl and equiv of the derivative's
+                      in 1.2's copy and signed off with 1.2's    build/compact/src (1.2's copy and then the   sign-off, run R24 (no patch kept,
+                      design file. A patch that renames or       derivative's patches in name order), and a   mutants 28 of 30 on the copy as in 1.2),
+                      moves a register would change 1.2's build  design file with clk at 1.2412 ns. CI runs   and compact-equiv in CI
+                      or fail the rtl check, and bench,          its function once a patch exists.
+                      coverage and mutants would never run on
+                      it.
+   NR-5   minor       A die 230.000 um wide gives a core of      The die is 229.986 x 180.090 um (core        floorplan report of run R24 and the
+                      225.680 um, 4,179.26 sites of 0.054 um,    225.666 um, 4,179 sites, 41,418 um2),        die_area_um2 goal of the derivative's
+                      and the floorplan script exits.            within the locked goal of 41,421 um2.        sign-off (at most 41,421 um2), run R24
+   =====  ==========  =========================================  ===========================================  ========================================
+
+The review also worked through, and found to hold: the 30 feed points a rail
+(6 x 5 on the 40 um lattice), the growth of the drop with the grid of release
+1.2 and its cure by the M5 straps of the 1 GHz grade, the west and east pins
+keeping the y positions of release 1.1, which depend only on the height,
+``clk`` in channel mid2:leaf1, the reach of the spare cells in the narrower
+channels, and the frozen pin order meaning edge and order.
+
+7 Recomputed figures
 ====================
 
 The reviewers also recomputed the following figures and found that they hold:

@@ -15,7 +15,8 @@ have a typical timing view only (derated by 10% at every corner) and their power
 is the specification's figure.
 
 Sections 1 to 9 give the 805.66 MHz block (releases 1.1 and 1.2). Section 10
-gives what differs in the 1 GHz grade (release 1.3).
+gives what differs in the 1 GHz grade (release 1.3), and section 11 what differs
+in the narrow derivative (release 1.4).
 
 1 Views
 =======
@@ -50,7 +51,9 @@ LEF abstract and the pin order of 1.2 equal those of 1.1 byte for byte. The
 clock tree arcs of its timing models differ from 1.1's by at most 0.01 ps, so a
 chip balanced to 1.1 needs no new clock balancing (run R18). Its SDC views
 differ only in the register that the port budgets take as reference, whose
-clock arrival equals that of 1.1's within 0.01 ps.
+clock arrival equals that of 1.1's within 0.01 ps. Releases 1.3 and 1.4 have
+separate sets too, in ``handoff/1g/`` and ``handoff/compact/`` (sections 10
+and 11).
 
 Each Liberty model is written in a session of its own with one mode and one
 corner loaded, so that the fast model never takes the slow clock-to-output. The
@@ -263,6 +266,8 @@ The other 49 spare flops and 644 spare gates stay free for later ECOs.
 - The kit has no antenna rules and no device-level LVS deck. LVS compares the
   pins of every instance with the database.
 - The LEF abstract obstructs the whole die on M1 to M7, as section 3 says.
+- In run R24 the sign-off DRC of release 1.4 judged no violation. The 87,175
+  markers of stock rules that it also reports are not judged.
 
 10 The 1 GHz grade (release 1.3)
 ================================
@@ -336,3 +341,119 @@ A chip timer that times such inputs together should allow the hold of
 10.7 ps more. The models of releases 1.1 and 1.2 were written with the default
 and agree with their blocks within 2.1 ps.
 
+11 The narrow derivative (release 1.4)
+======================================
+
+Release 1.4 is the block for the cost-down version of the chip, whose slots for
+the four engines are 230 um wide instead of 270 um, at the same height. It has
+the function of release 1.2, removal flag included, at 805.66 MHz, with the
+same ports, 20-cycle latency, throughput, modes and test pins. The outline, the
+positions of the east and south pins, the supply pins and the layout inside
+differ from release 1.1. Its level is ``price_index_compact``, and the figures
+of this section come from run R24.
+
+The table below compares the derivative's slot and outline with release 1.1.
+
+.. table:: Outline of the derivative against release 1.1
+
+   ======================  ==========================  ==========================
+   Item                    Release 1.1                 Release 1.4
+   ======================  ==========================  ==========================
+   die (um)                270.162 x 180.090           229.986 x 180.090
+   die area (um2)          48,653                      41,418 (85%)
+   core (um)               265.842 x 175.770           225.666 x 175.770
+   shape                   3:2                         the slot's, 1.277:1
+   feed points a rail      35                          30
+   ======================  ==========================  ==========================
+
+The die is the widest on the 0.054 um site grid that fits the 230 um slot with
+the block's height and core margin. The west edge stays at x = 0, and the east
+edge moves 40.176 um west. The pins stay on their edges and layers, on M4 on the
+west and east edges and on M5 on the south edge. The table below gives which
+pins keep their positions of release 1.1 and which move.
+
+.. table:: Pins of the derivative against release 1.1
+
+   ======  ======================================  =============================================
+   Edge    Ports                                   Position
+   ======  ======================================  =============================================
+   west    ``upd_valid``, ``upd_data[95:0]``       kept, with the same order, x = 0 and y
+   east    ``tob_valid``, ``tob_data[127:0]``      same order and y, x = 229.986 (40.176 um
+                                                   further west)
+   south   ``scan_in[7:0]``, ``scan_clk``,         same order and 2.16 um pitch, the group
+           ``scan_mode``, ``scan_en``, ``rst_n``,  20.112 um further west (x 89.052 to 132.252)
+           ``clk``, ``scan_out[7:0]``
+   ======  ======================================  =============================================
+
+The feed decoder and the decision engine therefore meet the update and record
+pins at the heights of release 1.1. ``clk`` is at x = 114.972 um, against
+135.084 um in release 1.1, and stays at the middle of the south edge (114.993
+um). ``handoff/compact/price_index_pins.csv`` gives each port's edge, order,
+layer and position.
+
+The clock, the modes and the port budgets are those of section 4, and the
+derivative reads the block's SDC unchanged. Its clock tree is built for the
+narrower layout, so the chip balances it by the clock tree arcs of the
+derivative's Liberty models. Sign-off of the derivative (run R24) measures
+the figures below. Power and drop rest on the SRAMs' estimated power.
+
+.. table:: Measured figures of the derivative (run R24)
+
+   ==============================  ==========================================
+   Figure                          Value
+   ==============================  ==========================================
+   setup slack, func, SS           +72.3 ps
+   setup slack, shift, SS          +4.586 ns
+   hold slack, SS and FF           +37.5 ps, +12.7 ps
+   clock insertion, skew (SS)      307.7 ps, 40.4 ps (project's clock check)
+   clock insertion, skew           294.1 ps, 40.0 ps (sign-off)
+   skew at the port registers      19.2 ps
+   power on the workload           144.5 mW, of which 139.4 mW the SRAMs'
+   static drop                     VDD 15.7 mV (2.24%), VSS 15.9 mV (2.27%)
+   cells                           17,611 synthesized, 23,029 placed, SLVT 0%
+   utilization                     62.5%
+   ==============================  ==========================================
+
+The derivative has a separate set of the views of section 1, written from its
+database by ``make compact-handoff`` into ``build/compact/handoff/`` and
+committed in ``handoff/compact/`` (renewed by ``make compact-handoff-update``).
+The sign-off configuration ``signoff/price_index_compact.toml`` holds each
+committed view equal to the one it rebuilds. The table below gives the views.
+
+.. table:: Hand-off views of the derivative
+
+   ========================  =========================================  ==============================
+   View                      Committed                                  Built
+   ========================  =========================================  ==============================
+   GDS on the M1-M7 stack    (not committed)                            price_index.gds
+   LEF abstract              handoff/compact/price_index.lef            price_index.lef
+   Liberty, func, SS         handoff/compact/price_index_ss.lib         price_index_ss.lib
+   Liberty, func, FF         handoff/compact/price_index_ff.lib         price_index_ff.lib
+   Liberty, shift, SS        handoff/compact/price_index_shift_ss.lib   price_index_shift_ss.lib
+   Liberty, shift, FF        handoff/compact/price_index_shift_ff.lib   price_index_shift_ff.lib
+   Constraints, func         handoff/compact/price_index_func.sdc       price_index_func.sdc
+   Constraints, shift        handoff/compact/price_index_shift.sdc      price_index_shift.sdc
+   Pin order                 handoff/compact/price_index_pins.csv       price_index_pins.csv
+   Netlist                   (not committed)                            price_index.v
+   Parasitics                (not committed)                            price_index.spef
+   ========================  =========================================  ==============================
+
+The Liberty models are written as in section 1, and the project's model check
+passed on all four of them in run R24. The LEF abstract and the pin order
+follow the new outline, so they differ from those of release 1.1. As in section
+3, the abstract obstructs the whole die on M1 to M7.
+
+The supply pins are the VDD and VSS straps on M7, as in section 3. Each rail is
+fed at 30 points, 6 x 5 on the 40 um lattice and anchored at the core's middle,
+all on the middle of that rail's M7 straps. ``signoff/power_sources_compact.toml``
+lists every point. The file of section 6, with 35 points a rail, stays that of
+releases 1.1 to 1.3.
+
+The static drop inside the block, with ideal supplies at the feed points and the
+workload's power, is VDD 15.7 mV (2.24%) and VSS 15.9 mV (2.27%) in run R24.
+That is the derivative's share of the 3% limit, and the chip's own drop to the
+feed points adds to it. The grid adds to that of release 1.1 the wider and
+denser M5 straps of the 1 GHz grade, which the chip does not see. Reset, scan
+and the spare cells follow sections 5, 7 and 8. The farthest logic cell lies
+24.2 um from a spare cluster, and the scan shift check passed on all 8 chains in
+run R24.

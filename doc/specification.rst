@@ -591,6 +591,301 @@ grade accepts up to four gcell edges one track over the 25% reserve where free
 tracks remain, beside the mid columns' pin edges, and the detailed route must
 still end with no violation.
 
+6.9 The narrow derivative (release 1.4)
+----------------------------------------
+
+Release 1.4 is a derivative for a cost-down version of the chip, which places
+its four engines in slots 230 um wide instead of 270 um, at the same height, so
+that a fifth block fits beside them. It has the function of release 1.2 at
+805.66 MHz, with the same ports, latency, port budgets, clocks and modes, and is
+laid out anew in the slot. Its level and sign-off configuration are
+``price_index_compact``. Its locked limits are the block's, except that the
+outline goal becomes a die of at most 41,421 um2. Releases 1.1 to 1.3 keep the
+outline of section 6.1 and rebuild unchanged. The figures in this section come
+from run R24, the derivative's placed trial and first full pass.
+
+**Outline.** The die keeps the block's height, so the macro columns keep their
+168 um stacks and only the channels narrow. Its width is the largest that the
+site grid allows in the slot. A die 230 um wide, with the core margin of
+2.16 um on each side, would have a core of 225.680 um, which is 4,179.26 sites
+of 0.054 um. The core therefore takes 4,179 sites, and the die is 229.986 um
+wide. The table below gives the outline.
+
+.. table:: Outline of the derivative
+
+   ======  ====================  ==========  ==============================
+   Area    Size (um)             Area (um2)  Release 1.1 (um, um2)
+   ======  ====================  ==========  ==============================
+   die     229.986 x 180.090     41,418      270.162 x 180.090, 48,653
+   core    225.666 x 175.770     39,665      265.842 x 175.770, 46,727
+   ======  ====================  ==========  ==============================
+
+The die takes 85% of the area of release 1.1. It has the slot's outline and not
+the block's 3:2 outline at 52%, which no die in the slot can have. A 3:2 die
+would be at most 153 um tall, where the columns need 172 um, and 52% would need
+a core of 46,700 um2, where the slot gives 39,665 um2. The 17,611 synthesized
+cells take 2,999 um2, with each flip-flop counted at the size of its scan twin.
+With about 209 um2 of taps and the 21,061 um2 of the 24 macros, the starting
+utilization is 61.2% in the floorplan report and 61.1% in the floorplan check,
+which counts the placed taps. It is reported, not targeted. The floorplan check
+holds the die to exactly 229.986 x 180.090 um and the placed utilization to a
+ceiling of 64%, which is the starting 61.2% with room for about a third more
+logic from repair. Placed utilization is 61.7%, and the final utilization is
+62.5%.
+
+**Channels.** The columns, their order, pin sides and the data flow of section
+6.2 stay. The seven columns are 133.57 um wide in all and leave three abutment
+gaps of 0.216 um, so 91.45 um of the core width is free for the five channels.
+The channel widths are derived from what each channel holds and are not scaled
+from release 1.1. Each channel's share of the free width is the mean of its
+share of the logic and its share of the macro pins that face it. A channel
+whose share falls under the least width of the floorplan stage, 16.16 um (14 um
+of row for taps and two halos of 1.08 um), gets that width, and the rest is
+shared again among the others. In the first round the two bands are raised to
+the least width, and in the second channel leaf2:leaf3. Channels root:mid1 and
+mid2:leaf1 then share the remaining 42.97 um.
+
+The logic of each channel was measured in the final layout of release 1.1 and
+then corrected by two planned moves:
+
+- the select logic of MP2 and MP3 (about 100 um2), from channel root:mid1 to
+  channel mid2:leaf1,
+- the interface logic of LB (about 20 um2), from channel leaf2:leaf3 to the
+  west band.
+
+The macro pins are counted from the macros' LEF. RP has 523 pins, RB 138, MB
+139, each MP bank 267, each REC bank 139 and LB 75. The table below gives the
+derivation of each channel's width and its cell density, planned and measured
+at placement and in the final layout. Density is the cell area, without taps
+and fill, over the channel width times the core height of 175.77 um.
+
+.. table:: Channels of the derivative (run R24)
+
+   ===============  =======  =======  ======  =====  =======  =======  =======
+   Channel          Logic,   Logic,   Pins    Width  Density  Density  Density
+                    1.1      planned  facing  (um)   planned  placed   final
+                    (um2)    (um2)
+   ===============  =======  =======  ======  =====  =======  =======  =======
+   west band        101      120      75      16.15  4.2%     0.5%     1.4%
+   root:mid1 (A)    1,273    1,173    1,334   19.93  33.5%    37.0%    40.6%
+   mid2:leaf1 (B)   1,649    1,749    1,090   23.00  43.3%    31.3%    33.7%
+   leaf2:leaf3 (C)  502      482      1,112   16.15  17.0%    12.5%    13.8%
+   east band        75       75       556     16.15  2.6%     3.0%     4.2%
+   ===============  =======  =======  ======  =====  =======  =======  =======
+
+The widths are those of the floorplan report. The settings give the derived
+widths as the channels' weights, and the floorplan stage rounds each width to
+the 0.054 um site grid, so the least width reads 16.15 um. In release 1.1 the
+widths were 19.22 um for each band, 26.24 um for channels A and B and 40.66 um
+for channel C, which held LB. The west band's logic of release 1.1 includes
+26 um2 in the open areas of the root column. Its measured densities count the
+band alone, and the root column's open areas hold a further 184 um2 of logic at
+placement and 206 um2 in the final layout. Channel A holds more logic and
+channel B less than planned, because the planned move of the MP2 and MP3 select
+did not stay (see the pointer select below). The spare clusters follow section
+6.5 in the new channels, and the farthest logic cell of the final layout lies
+24.2 um from a cluster.
+
+**Leaf bitmap.** A channel that holds LB needs 40.68 um, its 8.36 um and two
+least widths, so five channels would need 105.3 um of the 91.45 um free. LB
+therefore leaves the channels. In the root column RP is 33.25 um wide and RB and
+MB 16.72 um, so RB and MB leave a notch of 16.53 x 64 um west of themselves,
+with the open area under MB below it. LB (``fakeram7_256x32``, 8.36 x 42 um)
+stands in that notch against RB and MB with a gap of 0.216 um, centred on their
+height, with its pins west (orientation R0). It takes x 26.244 to 34.604 um and
+y 40.272 to 82.272 um. The 7.9 um between its pin edge and the west edge of the
+column join the west band, which its pins face. The floorplan stage takes this
+place from the setting ``FP_COLUMN_MACRO`` (column, macro and pin side).
+``FP_CHANNEL_MACRO``, which places LB in channel leaf2:leaf3 in release 1.1, is
+empty in the derivative. The builds of releases 1.1 to 1.3 are unchanged, and
+their GDS rebuild unchanged, byte for byte.
+
+In this place the leaf-node address and the 16-bit leaf bitmap cross the root
+and mid columns, so the record-select path of section 7 (estimate 1,000 ps) was
+timed on the placed trial before the place was fixed, with estimated parasitics
+and ideal clocks at SS. The table below compares it with the same path in the
+placement of release 1.1.
+
+.. table:: Paths from LB on the placed trial at SS (run R24)
+
+   ===========================================  ============  ============  ==========
+   Path                                         Placement     Arrival (ps)  Slack (ps)
+   ===========================================  ============  ============  ==========
+   LB read to ``u_descender.best_record[9]``    release 1.1   937.4         +224.4
+   LB read to ``u_descender.best_record[9]``    release 1.4   970.4         +191.3
+   LB read to the walker's ``root_final[14]``   release 1.4   1,020.5       +151.4
+   ===========================================  ============  ============  ==========
+
+The record-select path grows by 33 ps in the notch and keeps a slack of
++191.3 ps. The worst path from LB ends in the walker's ``root_final[14]``, with
++151.4 ps. The place was fixed on these figures.
+
+**Pins.** The west and east pins keep the layers, order and y positions of
+release 1.1, which depend only on the height. The south pins keep their order
+and pitch and move with the middle of the south edge. The table below compares
+the pins with the pin order of release 1.1.
+
+.. table:: Pins of the derivative
+
+   ======  ====================================  =====  ===============================================
+   Edge    Ports                                 Layer  Against release 1.1
+   ======  ====================================  =====  ===============================================
+   west    97 (``upd_valid``, ``upd_data``)      M4     same order and y, at x = 0 as before
+   east    129 (``tob_valid``, ``tob_data``)     M4     same order and y, the edge 40.176 um further
+                                                        west (x = 229.986)
+   south   21 (``scan_in``, ``scan_clk``,        M5     same order and 2.16 um pitch, the group
+           ``scan_mode``, ``scan_en``,                  20.112 um further west (x 89.052 to 132.252)
+           ``rst_n``, ``clk``, ``scan_out``)
+   ======  ====================================  =====  ===============================================
+
+``clk`` is at x = 114.972 um, against a middle of 114.993 um (135.084 um in
+release 1.1). It enters in channel mid2:leaf1 (x 105.1 to 128.1 um), as in
+release 1.1. The floorplan check holds the west and east pins to the layers and
+y positions of release 1.1's pin order, the south pins to their order and
+``clk`` to the middle of the edge. The sign-off frozen table keeps the ports and
+the pin order (edge and order) of the rebuilt release 1.1.
+
+**Grid.** The derivative draws the block's SRAM power in 85% of its area and
+is fed at 30 points a rail instead of 35 (6 x 5 on the 40 um lattice, anchored
+at the core's middle). Like sign-off, its drop estimate counts each SRAM at the
+specification's power plus the macro's Liberty power on the workload, scaled
+from the 1 GHz grade's figures by 805.66/1000. This gives 5.30 mW for RB
+and LB, 5.31 mW for MB and each REC bank, 7.38 mW for each MP bank and 8.44 mW
+for RP. The aim is 19 mV a rail, under the limit of 21 mV. The table below gives
+the grid and the drop before and after the change, with the source of each
+figure.
+
+.. table:: Grid and drop of the derivative
+
+   ===============================  ===================  ===================  ==================================
+   Figure                           Grid of release 1.1  Grid of release 1.4  Source
+   ===============================  ===================  ===================  ==================================
+   M5 straps, width (um)            0.12                 0.216                settings
+   M5 pitch, over the SRAMs (um)    5.4, 2.7             5.4, 1.35            settings
+   M6 and M7 straps (um)            0.544 at 5.4 and     unchanged            settings
+                                    5.0
+   drop estimate, VDD and VSS       20.6 and 18.2 mV     16.7 and 16.3 mV     flow estimate on the placed trial,
+                                                                              run R24
+   drop at sign-off, VDD and VSS    18.0 mV (2.57%),     15.7 mV (2.24%),     sign-off ir on a routed trial
+                                    17.5 mV (2.49%)      15.9 mV (2.27%)      (1.1) and on the final layout
+                                                                              (1.4), run R24
+   ===============================  ===================  ===================  ==================================
+
+With the grid of release 1.1 the estimate reads 20.6 mV, over the aim. The M5
+straps of the 1 GHz grade (section 6.8) run across the SRAMs' M4 supply pins
+and leave M6, which the buses over the macro columns need, as it is. They bring
+the estimate to 16.7 mV, so a denser M6 or M7 pitch was not needed. Sign-off
+reads lower than the estimate: 18.0 mV with the grid of release 1.1, on a
+trial layout routed for that measurement alone, and 15.7 mV on the final
+layout. Power at
+sign-off is 144.5 mW, of which 139.4 mW is the SRAMs' estimated power and
+5.1 mW the logic's.
+
+**Pointer select.** In the 1 GHz grade the pointer-select logic of all four MP
+banks gathered in channel root:mid1 beside MP1's pins, and the global route
+overflowed there. For the derivative, the select logic of MP2 and MP3 was
+planned in channel mid2:leaf1 beside their pins. The derivative also
+accepts no overflow edge at global route, where the grade accepts up to four. The
+placed trial of run R24 tried the levers of the table below. A region over
+channel B holds the cells that only MP2 and MP3 feed. A strip is 4.32 um wide
+beside the pins of a bank pair, and the strips by all four banks hold 227 cells
+beside MP0 and MP1 as well. The split of the select by bank pair is a patch of
+the derivative. Cells held are the select cells kept beside the MP2 and MP3
+pins, and nets across are the nets that join cells on both sides of the mid
+columns, both at placement. Die over 100% is the share of the die where the
+global route needs more than detailed routing can fill, and edges over are the
+gcell edges over the adjusted capacity at the end of the global route stage.
+
+.. table:: Placement of the MP2 and MP3 select (run R24)
+
+   ===================  ==================  =====  ===========  ========  =====
+   Region               Select              Cells  Nets across  Die over  Edges
+                                            held                100%      over
+   ===================  ==================  =====  ===========  ========  =====
+   none (final layout)  as in release 1.2   0      766          0.8%      0
+   channel B            as in release 1.2   106    701          3.6%      7
+   channel B            split by bank pair  240    674          2.1%      15
+   strip by MP2, MP3    split by bank pair  240    683          1.8%      1
+   strips by all four   split by bank pair  467    not counted  2.9%      1
+   none                 split by bank pair  0      not counted  1.7%      3
+   ===================  ==================  =====  ===========  ========  =====
+
+Synthesis joins the read data of MP0 with MP3, and of MP1 with MP2, in the
+walker's 4:1 bank select (135 AO332 cells), and merges the descender's 64-way
+AND-OR over all banks. Only 106 cells are fed by MP2 and MP3 alone. The placer
+treats every region as a fence, so a region over the whole of channel B pushed
+the channel's other logic into channel leaf2:leaf3, which overflowed. The split
+kept the MP2 and MP3 half of the walker's select and of the descender's pointer
+OR apart and let 240 cells move. The 128-bit half select still crosses the mid
+columns, now as logic nets, and its cells crowd the pin edge. The strips and the
+split alone still left 1 to 3 edges over, at the MP pin edges near the boundary
+of the two stacked macros (y 83 to 95 um). A second full global route after
+repair, sparser M6 straps (8.1 um pitch) and a 5% reserve on M6 each left one
+edge over as well. Without any of these levers, global route ends with no
+overflow edge, and the tightest area is in channel leaf2:leaf3 (113%), not at
+MP1's pin edge.
+
+The final layout therefore keeps the placement that the placer chooses without a
+region. The select logic of all four MP banks stays in channel root:mid1, and
+the derivative has no RTL patch. The final layout does not meet the planned
+placement of the MP2 and MP3 select in channel mid2:leaf1, because each form
+of it left gcell edges over at global route, where the derivative accepts none.
+
+**Scan enable.** Of the design checks, the first full pass failed only
+sign-off's electrical check, on slew. At SS the slew at the second level of the
+``scan_en`` tree, at the inputs of ``scan_en_buffer_0_63`` and
+``scan_en_buffer_0_46``, reached 0.351 ns against the limit of 0.32 ns, with 44
+pins over in func and shift. BUFx8 buffers in the whole tree, as in the 1 GHz
+grade, moved every later stage and left one edge over at global route. The fix
+is therefore made in the scripted ECO stage on the routed layout. On the
+extracted layout the stage counts the slew with the case analysis on
+``scan_en`` lifted (49 misses), sizes to BUFx8
+the three buffers of the tree that drive other buffers of the tree, and reroutes
+them incrementally, with no overflow and no router violation. The setting
+``ECO_SCAN_EN_BUFFER`` names the buffer, and it is empty in the block and the
+grade. Sign-off of run R24 then passed all 30 checks.
+
+**Sources and settings.** The derivative builds from a separate copy of the
+sources, ``build/compact/src``, made from the copy of release 1.2
+(``build/eco1/src``) and then the patches in ``derivative/compact/`` in name
+order. No patch is kept, so the copy holds the RTL of release 1.2. The design file
+``derivative/compact/design.json`` sets ``clk`` to 1.2412 ns, and the
+derivative reads the block's SDC of both modes unchanged. Its settings
+(``flow/settings_compact.mk``) are read over the block's
+(``flow/settings.mk``) and hold only the values that the derivative changes,
+which the table below gives.
+
+.. table:: Settings of the derivative
+
+   ===============================  ==============================  ==============================
+   Setting                          Block                           Derivative
+   ===============================  ==============================  ==============================
+   ``FP_DIE_WIDTH``                 270.162                         229.986
+   ``FP_ASPECT``                    1.5                             empty, no target
+   ``FP_UTILIZATION``               0.52                            empty, reported only
+   ``FP_CHANNELS``                  west 22, root:mid1 30,          west 16.16, root:mid1 19.9,
+                                    mid2:leaf1 30, leaf2:leaf3 42,  mid2:leaf1 23.0, leaf2:leaf3
+                                    east 22                         16.16, east 16.16
+   ``FP_CHANNEL_MACRO``             ``leaf2:leaf3:u_lb_mem:west``   empty
+   ``FP_COLUMN_MACRO``              not set                         ``root:u_lb_mem:west``
+   ``FP_PLACED_CEILING``            not set (placement density      0.64
+                                    plus 5 points)
+   ``FP_PIN_REFERENCE``             not set                         pin order of release 1.1
+   ``PG_MACRO_POWER``               3, 5 and 6 mW                   5.30 to 8.44 mW
+   ``PG_DROP_LIMIT``                0.03                            0.0271 (19 mV)
+   ``PG_M5_WIDTH``                  0.12                            0.216
+   ``PG_M5_MACRO_PITCH``            2.7                             1.35
+   ``POWER_SOURCES_SIGNOFF``        ``power_sources.toml``          ``power_sources_compact.toml``
+   ``ECO_SCAN_EN_BUFFER``           empty                           ``BUFx8_ASAP7_75t_R``
+   ===============================  ==============================  ==============================
+
+The sign-off configuration ``signoff/price_index_compact.toml`` includes the
+locked limits ``signoff/price_index_compact.limits.toml`` and the feed-point
+file ``signoff/power_sources_compact.toml``, and not the block's. The block's
+feed-point file, with 35 points a rail, stays that of releases 1.1 to 1.3. The
+[frozen] table starts from the rebuilt final database of release 1.1 and keeps
+its ports and pin order.
+
 7 Budgets
 =========
 

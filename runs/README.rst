@@ -22,7 +22,8 @@ of ``price_index`` in run R11, those of ``price_index_eco1`` on the build that
 run R18 repeated and those of ``price_index_1g`` in run R19, and
 r13_drc_windows.txt and r17_eco1_drc_windows.txt by ``scripts/drc_windows.py``
 (``make drc-windows``) in runs R13 and R17, as are r20_1g_drc_windows.txt in run
-R20 and r22_1g_drc_windows.txt in run R22.
+R20 and r22_1g_drc_windows.txt in run R22. The rows of ``price_index_compact``
+in signoff.csv were written in run R24.
 
 .. table:: Runs
 
@@ -88,4 +89,8 @@ R20 and r22_1g_drc_windows.txt in run R22.
         the grade, every own                                                                 R18's and R19's
         check and the release
         bars PASS
+   R24  derivative: trial,        +72.3 ps     0        +12.7 ps    0 edges; 1 to 15  0      die 41,418 um2, 23,029
+        first pass, ECO of the                          (FF)        with the MP              placed cells, 62.5%
+        scan_en tree, sign-off                                      select levers
+        and own checks PASS
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================
