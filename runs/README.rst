@@ -93,4 +93,9 @@ in signoff.csv were written in run R24.
         first pass, ECO of the                          (FF)        with the MP              placed cells, 62.5%
         scan_en tree, sign-off                                      select levers
         and own checks PASS
+   R25  release 1.4: make         +72.3 ps     0        +12.7 ps    0, as R24         0      as R24; GDS of 1.1, 1.2,
+        signoff of the four                             (FF)                                 1.3 and 1.4 equal to R14's,
+        releases, every own                                                                  R18's, R19's and R24's
+        check and the release
+        bars PASS
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================
