@@ -789,7 +789,8 @@ accepts no overflow edge at global route, where the grade accepts up to four. Th
 placed trial of run R24 tried the levers of the table below. A region over
 channel B holds the cells that only MP2 and MP3 feed. A strip is 4.32 um wide
 beside the pins of a bank pair, and the strips by all four banks hold 227 cells
-beside MP0 and MP1 as well. The split of the select by bank pair is a patch of
+beside MP0 and MP1 as well. Two further forms doubled the strips' width to
+8.64 um. The split of the select by bank pair is a patch of
 the derivative. Cells held are the select cells kept beside the MP2 and MP3
 pins, and nets across are the nets that join cells on both sides of the mid
 columns, both at placement. Die over 100% is the share of the die where the
@@ -808,6 +809,8 @@ gcell edges over the adjusted capacity at the end of the global route stage.
    strip by MP2, MP3    split by bank pair  240    683          1.8%      1
    strips by all four   split by bank pair  467    not counted  2.9%      1
    none                 split by bank pair  0      not counted  1.7%      3
+   8.64 um by MP2, MP3  split by bank pair  240    not counted  4.1%      5
+   8.64 um by all four  split by bank pair  467    not counted  6.6%      13
    ===================  ==================  =====  ===========  ========  =====
 
 Synthesis joins the read data of MP0 with MP3, and of MP1 with MP2, in the
@@ -821,7 +824,8 @@ columns, now as logic nets, and its cells crowd the pin edge. The strips and the
 split alone still left 1 to 3 edges over, at the MP pin edges near the boundary
 of the two stacked macros (y 83 to 95 um). A second full global route after
 repair, sparser M6 straps (8.1 um pitch) and a 5% reserve on M6 each left one
-edge over as well. Without any of these levers, global route ends with no
+edge over as well. The wider strips took their width from the channel's other
+logic and left 5 and 13 edges over. Without any of these levers, global route ends with no
 overflow edge, and the tightest area is in channel leaf2:leaf3 (113%), not at
 MP1's pin edge.
 

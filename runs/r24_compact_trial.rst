@@ -112,6 +112,8 @@ columns at placement.
    split, 4.32 um strip beside MP2 and MP3                            240     683          1.8%        1
    split, strips beside both pairs                                    467     n/a          2.9%        1
    split alone                                                        0       n/a          1.7%        3
+   split, 8.64 um strip beside MP2 and MP3                            240     n/a          4.1%        5
+   split, 8.64 um strips beside both pairs                            467     n/a          6.6%        13
    =================================================================  ======  ===========  ==========  ==========
 
 The region over the whole channel pushed the channel's other logic into
@@ -122,7 +124,10 @@ moved, but the 128-bit half select then crosses the mid columns as logic
 nets. Every form left one to three edges over at the MP pin edges, between
 y = 83 and 95 um where the two stacked macros meet. A second full global
 route after repair, M6 straps at 8.1 um and a 5% M6 reserve each left one
-edge as well. Without any lever the global route ended with no overflow edge
+edge as well. Wider strips, which spread the cells of the half select over
+twice the width, took that width from the channel's other logic and left 5
+and 13 edges; these two forms were placed after the sign-off below, on the
+settings of commit a8c57b3 with the trial's levers put back. Without any lever the global route ended with no overflow edge
 and its tightest area lay in channel leaf2:leaf3 (113%), not at MP1's pin
 edge. The levers, the patch and the second route were therefore taken out
 (commit a8c57b3). The select of all four MP banks stays in channel
