@@ -32,12 +32,7 @@ $(COMPACT_PATCH_LIST): FORCE
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(COMPACT_STAMP): $(ECO1_STAMP) $(COMPACT_PATCHES) $(COMPACT_PATCH_LIST)
-	@rm -rf $(COMPACT_SRC)
-	@mkdir -p $(COMPACT_SRC)
-	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/tests $(COMPACT_SRC)/
-	@for patch in $(COMPACT_PATCHES); do \
-	  patch -d $(COMPACT_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "compact: $$patch does not apply"; exit 1; }; \
-	done
+	$(call copy_of_1_2,$(COMPACT_SRC),$(COMPACT_PATCHES),compact)
 	@printf '%s\n' $(ECO1_PATCHES) $(COMPACT_PATCHES) > $@
 	@echo "compact: sources of the derivative in $(COMPACT_SRC)"
 

@@ -37,6 +37,17 @@ $(ECO1_STAMP): $(ECO1_PATCHES) $(ECO1_BASE_FILES)
 	@printf '%s\n' $(ECO1_PATCHES) > $@
 	@echo "eco1: patched sources in $(ECO1_SRC)"
 
+# $(call copy_of_1_2,DIR,PATCHES,NAME): a copy of the patched sources with their
+# cases, and then a later release's own patches in name order
+define copy_of_1_2
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/tests $(1)/
+	@for patch in $(2); do \
+	  patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "$(3): $$patch does not apply"; exit 1; }; \
+	done
+endef
+
 # ==============================================================================
 # Function of the patched copy
 # ==============================================================================

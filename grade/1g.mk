@@ -21,12 +21,7 @@ GRADE_1G_SETTINGS := flow/settings_1g.mk
 1g-src: $(GRADE_1G_STAMP)
 
 $(GRADE_1G_STAMP): $(ECO1_STAMP) $(GRADE_1G_PATCHES)
-	@rm -rf $(GRADE_1G_SRC)
-	@mkdir -p $(GRADE_1G_SRC)
-	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/tests $(GRADE_1G_SRC)/
-	@for patch in $(GRADE_1G_PATCHES); do \
-	  patch -d $(GRADE_1G_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "1g: $$patch does not apply"; exit 1; }; \
-	done
+	$(call copy_of_1_2,$(GRADE_1G_SRC),$(GRADE_1G_PATCHES),1g)
 	@printf '%s\n' $(ECO1_PATCHES) $(GRADE_1G_PATCHES) > $@
 	@echo "1g: sources of the grade in $(GRADE_1G_SRC)"
 
