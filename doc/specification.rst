@@ -686,6 +686,12 @@ did not stay (see the pointer select below). The spare clusters follow section
 6.5 in the new channels, and the farthest logic cell of the final layout lies
 24.2 um from a cluster.
 
+The placement keeps the block's target density of 0.50, which is set for
+routing and not for the floorplan check. It holds the local density to half
+the rows, above every channel's planned density, so that the logic beside the
+macro pin edges, where the nets that cross the mid columns come down, is
+never packed tighter than that.
+
 **Leaf bitmap.** A channel that holds LB needs 40.68 um, its 8.36 um and two
 least widths, so five channels would need 105.3 um of the 91.45 um free. LB
 therefore leaves the channels. In the root column RP is 33.25 um wide and RB and
