@@ -17,6 +17,9 @@ VSS) with the feed points, VDD as dots and VSS as squares, as the same script
 draws them from the layout of run R11, which release 1.1 rebuilds exactly and
 release 1.2 leaves as it is. grid_1g.png is the same picture of the 1 GHz
 grade's grid, with its wider and denser M5 straps, from the layout of run R19.
+layout_compact.png and grid_compact.png are the same pictures of the narrow
+derivative, with LB in the root column's notch, from the layout of run R24,
+which run R25 rebuilt exactly.
 signoff.csv is written by the sign-off command's ``--record`` option, its rows
 of ``price_index`` in run R11, those of ``price_index_eco1`` on the build that
 run R18 repeated and those of ``price_index_1g`` in run R19, and
