@@ -267,7 +267,9 @@ The other 49 spare flops and 644 spare gates stay free for later ECOs.
   pins of every instance with the database.
 - The LEF abstract obstructs the whole die on M1 to M7, as section 3 says.
 - In run R24 the sign-off DRC of release 1.4 judged no violation. The 87,175
-  markers of stock rules that it also reports are not judged.
+  markers of stock rules that it also reports are not judged. Seeded runs of
+  the DRC read 365 of the derivative's 437 windows (run R26); the other 72 are
+  open.
 
 10 The 1 GHz grade (release 1.3)
 ================================

@@ -25,7 +25,8 @@ of ``price_index`` in run R11, those of ``price_index_eco1`` on the build that
 run R18 repeated and those of ``price_index_1g`` in run R19, and
 r13_drc_windows.txt and r17_eco1_drc_windows.txt by ``scripts/drc_windows.py``
 (``make drc-windows``) in runs R13 and R17, as are r20_1g_drc_windows.txt in run
-R20 and r22_1g_drc_windows.txt in run R22. The rows of ``price_index_compact``
+R20, r22_1g_drc_windows.txt in run R22, and r26_compact_drc_windows.txt and
+r26_1g_drc_windows.txt in run R26. The rows of ``price_index_compact``
 in signoff.csv were written in run R24.
 
 .. table:: Runs
@@ -101,4 +102,7 @@ in signoff.csv were written in run R24.
         releases, every own                                                                  R18's, R19's and R24's
         check and the release
         bars PASS
+   R26  sign-off DRC of 36        --           --       --          --                0      365 of 437 windows of the
+        draws on the derivative                                                              derivative, 498 of 532 of
+        and 12 more on the grade                                                             the grade read
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================
