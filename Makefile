@@ -27,6 +27,7 @@ include scripts/eco_checks.mk
 include eco/eco1.mk
 include grade/1g.mk
 include derivative/compact.mk
+include lowpower/lp.mk
 
 .PHONY: help ci signoff-function signoff-early signoff signoff-record lock
 
@@ -44,6 +45,8 @@ help:
 	@echo "make 1g-TARGET     any flow or check target above with the grade's settings (1g-place, 1g-handoff)"
 	@echo "make compact-signoff  the narrow derivative (release 1.4) to GDS, its own scripts and its sign-off"
 	@echo "make compact-TARGET   any flow or check target above with the derivative's settings"
+	@echo "make lp-signoff    gated SRAM clocks (release 1.5) to GDS, its own scripts and its sign-off"
+	@echo "make lp-TARGET     any flow or check target above with release 1.5's settings"
 	@echo "make drc-windows DRC_WINDOWS_SEEDS='1 2 ...'  seeded sign-off DRC runs and the windows they read"
 	@echo "make model      Murphi models (outside CI)"
 
@@ -59,14 +62,16 @@ signoff-function:
 
 # Every stage to GDS, the hand-off views, the final proof and the project's own
 # scripts, then the whole sign-off run of release 1.1, and the same for the
-# release 1.2 ECO on that layout, for the 1 GHz grade and for the narrow
-# derivative. Each run's verdict is its last line.
+# release 1.2 ECO on that layout, for the 1 GHz grade, for the narrow
+# derivative and for the release with gated SRAM clocks. Each run's verdict
+# is its last line.
 signoff: layout handoff equiv-final power-sources-check
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/price_index
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory 1g-signoff
 	$(MAKE) --no-print-directory compact-signoff
+	$(MAKE) --no-print-directory lp-signoff
 
 # The same, recording the main figures into runs/signoff.csv
 signoff-record: layout handoff equiv-final
@@ -82,7 +87,8 @@ signoff-early: $(FLOW_DIR)/6_place.def
 CI_STEPS = cases-check signoff-function eco1-function place check-floorplan power-sources-check equiv signoff-early \
            1g-function 1g-place 1g-check-floorplan 1g-power-sources-check 1g-equiv 1g-signoff-early \
            compact-place compact-check-floorplan compact-check-floorplan-wrong-die compact-power-sources-check \
-           compact-equiv compact-signoff-early
+           compact-equiv compact-signoff-early \
+           lp-function lp-place lp-check-floorplan lp-power-sources-check lp-equiv lp-signoff-early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

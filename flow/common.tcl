@@ -107,6 +107,50 @@ proc check_constrained {report} {
 }
 
 # ==============================================================================
+# SRAM clock pins
+# ==============================================================================
+
+# The centre of an instance pin's box, in um
+proc pin_centre {iterm} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set box  [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# The clock gate that drives a macro's clock pin alone, or an empty string
+# where the pin hangs on the clock tree (releases 1.1 to 1.4)
+proc macro_clock_gate {macro} {
+    set net [[$macro findITerm clk] getNet]
+    if {$net eq "NULL"} { error "macro [$macro getName] has no clock" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match ICG* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 2} {
+            return $driver
+        }
+    }
+    return ""
+}
+
+# Each macro's clock gate stands at its macro's clock pin, for the detailed
+# placer to legalize beside it; returns how many were moved
+proc place_macro_clock_gates {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set gate [macro_clock_gate $inst]
+        if {$gate eq ""} continue
+        lassign [pin_centre [$inst findITerm clk]] x y
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+
+# ==============================================================================
 # Checks on the database
 # ==============================================================================
 

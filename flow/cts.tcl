@@ -23,18 +23,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # builder and are clocked far ahead of the registers. Each SRAM clock pin is
 # moved behind a buffer of its own at the pin, which the builder balances as
 # a sink of the register tree, so that skew holds over SRAMs and registers
-# alike.
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
+# alike. A macro whose clock pin has a gate of its own (release 1.5) keeps
+# it: the gate stands at the pin and takes the buffer's place.
 set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {[macro_clock_gate $inst] ne ""} continue
     set clock_pin [$inst findITerm clk]
     set clock [$clock_pin getNet]
-    if {$clock eq "NULL"} { error "macro [$inst getName] has no clock" }
     set name [string map {. _ \\[ "" \\] ""} [$inst getName]]
     set buffer [odb::dbInst_create $block $macro_buffer "clock_buffer_$name"]
     set net [odb::dbNet_create $block "clock_$name"]

@@ -44,6 +44,20 @@ detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion \
     -congestion_iterations $::env(GROUTE_ITERATIONS)
+
+# The incremental route keeps every wire that repair left alone, and can end
+# with a few edges over the reserve where a full route of the repaired netlist
+# finds room. A layout that accepts no overflow is routed again in full then.
+# The old route's markers are dropped first, since a route that finds no
+# overflow writes none and its report would hold the old ones.
+if {$::env(GROUTE_REROUTE) && [count_markers $report_dir/groute_congestion.rpt]} {
+    check_overflow groute_incremental $report_dir/groute_congestion.rpt 0
+    file rename -force $report_dir/groute_congestion.rpt $report_dir/groute_incremental_congestion.rpt
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+    global_route -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion -verbose \
+        -congestion_iterations $::env(GROUTE_ITERATIONS)
+}
 check_overflow groute $report_dir/groute_congestion.rpt
 
 # ==============================================================================

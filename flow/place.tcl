@@ -22,6 +22,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# A gate in front of a macro's clock pin (release 1.5) is put at the pin, so
+# that its 25 fF branch stays short; the legalization below sets it beside it
+set gates [place_macro_clock_gates]
+if {$gates} { puts "place: $gates macro clock gates put at their clock pins" }
+
 # ==============================================================================
 # Repair
 # ==============================================================================

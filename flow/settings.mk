@@ -150,6 +150,8 @@ export ROUTE_LAYER_ADJUSTMENTS = M2-M5:0.25 M6-M7:0.10
 # Rounds against overflow; the router's own end after two rounds that gain
 # little left single edges over their reserve while tracks were free
 export GROUTE_ITERATIONS       = 100
+# A full route after repair where the incremental one leaves overflow
+export GROUTE_REROUTE          = 0
 
 # ==============================================================================
 # Placement

@@ -1,0 +1,114 @@
+# ------------------------------------------------------------------------------
+# price_index_lp.toml
+# Sign-off of release 1.5, gated SRAM clocks
+# ------------------------------------------------------------------------------
+
+include  = ["signoff/price_index_lp.limits.toml", "signoff/power_sources.toml"]
+name     = "price_index_lp"
+design   = "lowpower/lp/design.json"
+patience = 2
+
+# A placed trial is judged by -D layout=build/lp/6_place
+[vars]
+layout = "build/lp/13_final"
+
+[files]
+synth = "build/lp/1_synth.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ==============================================================================
+# Same place on the chip as release 1.1
+# ==============================================================================
+
+[frozen]
+start  = "build/flow/13_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 drops into the place of release 1.1: ports, pin shapes and order, die and core are kept"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ==============================================================================
+# Macros and their simulation models
+# ==============================================================================
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram_array.sv", "tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram_array.sv", "tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_array.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_array.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram_array.sv", "tb/models/fakeram7_256x32.sv"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches hold the scan bit for half a cycle where a chain passes from one clock gate's flops to another's"
+
+# ==============================================================================
+# Hand-off views of release 1.5, committed and rebuilt
+# ==============================================================================
+
+[[rebuilt]]
+committed = "handoff/lp/price_index.lef"
+built     = "build/lp/handoff/price_index.lef"
+
+[[rebuilt]]
+committed = "handoff/lp/price_index_ss.lib"
+built     = "build/lp/handoff/price_index_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/lp/price_index_ff.lib"
+built     = "build/lp/handoff/price_index_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/lp/price_index_shift_ss.lib"
+built     = "build/lp/handoff/price_index_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/lp/price_index_shift_ff.lib"
+built     = "build/lp/handoff/price_index_shift_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/lp/price_index_func.sdc"
+built     = "build/lp/handoff/price_index_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/lp/price_index_shift.sdc"
+built     = "build/lp/handoff/price_index_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/lp/price_index_pins.csv"
+built     = "build/lp/handoff/price_index_pins.csv"
