@@ -70,6 +70,17 @@ compact-own-checks: $(COMPACT_STAMP)
 	@$(COMPACT_MAKE) own-checks $(COMPACT_CHECK_VARS)
 
 # ==============================================================================
+# Layer digest of release 1.4
+# ==============================================================================
+
+# Written from the GDS of the derivative's sign-off in run R24, and compared
+# with every rebuild of that layout, as the layers of 1.1 to 1.3 are
+COMPACT_GDS          = $(COMPACT_DIR)/13_final.gds
+COMPACT_LAYER_DIGEST = handoff/compact/$(DESIGN)_layers.digest
+
+$(eval $(call layer_digest_targets,compact,COMPACT_MAKE,$(COMPACT_GDS),$(COMPACT_LAYER_DIGEST),$(COMPACT_STAMP)))
+
+# ==============================================================================
 # Sign-off of the derivative
 # ==============================================================================
 
@@ -77,6 +88,7 @@ compact-own-checks: $(COMPACT_STAMP)
 # verdicts are on record; the target then fails on the own checks
 compact-signoff: $(COMPACT_STAMP)
 	@$(COMPACT_MAKE) layout handoff equiv-final power-sources-check
+	@$(MAKE) --no-print-directory compact-check-layer-digest
 	@status=0; $(MAKE) --no-print-directory compact-own-checks || status=$$?; \
 	signoff run $(COMPACT_CONFIG) --out $(COMPACT_DIR)/signoff/price_index_compact || exit $$?; \
 	if [ $$status -ne 0 ]; then echo "compact: own checks FAIL"; exit $$status; fi

@@ -41,8 +41,7 @@ GRADE_1G_CONFIG := signoff/price_index_1g.toml
 # Function of the grade's copy
 # ==============================================================================
 
-.PHONY: 1g-function 1g-own-checks 1g-signoff 1g-signoff-record 1g-check-layer-digest 1g-check-layer-digest-bad \
-        1g-layer-digest-update
+.PHONY: 1g-function 1g-own-checks 1g-signoff 1g-signoff-record
 
 # The locked testbench with the patch of 1.2 and the cases of its model, at
 # the grade's period of 1.0 ns
@@ -75,18 +74,7 @@ GRADE_1G_CHECK_VARS = CHECK_DIR=$(GRADE_1G_DIR)/checks CHECK_SDC_func=constraint
 GRADE_1G_GDS          = $(GRADE_1G_DIR)/13_final.gds
 GRADE_1G_LAYER_DIGEST = handoff/1g/$(DESIGN)_layers.digest
 
-1g-check-layer-digest: $(GRADE_1G_STAMP) $(GRADE_1G_LAYER_DIGEST)
-	@$(GRADE_1G_MAKE) gds
-	@$(LAYER_DIGEST) compare --committed $(GRADE_1G_LAYER_DIGEST) --gds $(GRADE_1G_GDS) --lyt $(CHECK_LAYER_MAP)
-
-1g-check-layer-digest-bad: $(GRADE_1G_STAMP) $(GRADE_1G_LAYER_DIGEST)
-	@$(GRADE_1G_MAKE) gds
-	$(call layer_digest_bad,$(GRADE_1G_GDS),$(GRADE_1G_LAYER_DIGEST),$(ECO_CHECK_BAD_DIR)/1g_layers)
-
-1g-layer-digest-update: $(GRADE_1G_STAMP)
-	@$(GRADE_1G_MAKE) gds
-	@$(LAYER_DIGEST) write --gds $(GRADE_1G_GDS) --lyt $(CHECK_LAYER_MAP) --out $(GRADE_1G_LAYER_DIGEST) \
-	  --target 1g-layer-digest-update
+$(eval $(call layer_digest_targets,1g,GRADE_1G_MAKE,$(GRADE_1G_GDS),$(GRADE_1G_LAYER_DIGEST),$(GRADE_1G_STAMP)))
 
 # ==============================================================================
 # Sign-off of the grade

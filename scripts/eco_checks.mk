@@ -101,6 +101,25 @@ define layer_digest_bad
 	$(call eco_check_expect,$(3)/m3_wire.log,^layer digest: layer [0-9]+/0 M3:,layer digest of a moved M3 wire)
 endef
 
+# $(call layer_digest_targets,PREFIX,MAKE,GDS,DIGEST,STAMP) gives a released
+# layout's PREFIX-check-layer-digest, PREFIX-check-layer-digest-bad and
+# PREFIX-layer-digest-update, which first rebuild its GDS through MAKE
+define layer_digest_targets
+.PHONY: $(1)-check-layer-digest $(1)-check-layer-digest-bad $(1)-layer-digest-update
+
+$(1)-check-layer-digest: $(5) $(4)
+	@$$($(2)) gds
+	@$$(LAYER_DIGEST) compare --committed $(4) --gds $(3) --lyt $$(CHECK_LAYER_MAP)
+
+$(1)-check-layer-digest-bad: $(5) $(4)
+	@$$($(2)) gds
+	$$(call layer_digest_bad,$(3),$(4),$$(ECO_CHECK_BAD_DIR)/$(1)_layers)
+
+$(1)-layer-digest-update: $(5)
+	@$$($(2)) gds
+	@$$(LAYER_DIGEST) write --gds $(3) --lyt $$(CHECK_LAYER_MAP) --out $(4) --target $(1)-layer-digest-update
+endef
+
 check-layer-digest-bad: $(RELEASE_GDS) $(LAYER_DIGEST_COMMITTED)
 	$(call layer_digest_bad,$(RELEASE_GDS),$(LAYER_DIGEST_COMMITTED),$(ECO_CHECK_BAD_DIR)/layers)
 
