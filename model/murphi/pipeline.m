@@ -35,6 +35,16 @@ const
   FIX_LB_WHOLE   : 1;  -- LB forward carries the whole final leaf bitmap
 
 -- =============================================================================
+-- Record read
+-- =============================================================================
+
+-- Cycle of the descender's record read. At 11 every record bank is read with
+-- LB. At 12 the leaf is encoded in cycle 11 and only the bank of the best slot
+-- is read, so each update stays in flight for one more frame.
+  RECORD_READ    : 11;
+  LAST_AGE       : RECORD_READ / 4;
+
+-- =============================================================================
 -- Types
 -- =============================================================================
 
@@ -49,9 +59,9 @@ type
   level_t      : 0..SEQUENCES;     -- 0 absent, else the level sequence
   mid_count_t  : 0..MID_NODES;
   leaf_count_t : 0..LEAF_NODES;
-  age_t        : 0..2;
+  age_t        : 0..LAST_AGE;
   phase_t      : 0..3;
-  cycle_t      : 0..11;
+  cycle_t      : 0..4*LAST_AGE+3;
 
   root_map_t   : array[root_t] of boolean;
   mid_map_t    : array[mid_t] of boolean;
@@ -442,6 +452,20 @@ end;
 -- Walker and descender
 -- =============================================================================
 
+-- Record bank read and select, after which the update leaves the pipeline.
+-- Only walking updates are still in flight here.
+procedure ReadRecord(var u : update_t; var record_read : boolean);
+begin
+  if !u.found.empty then
+    record_read := true;
+    CopySeq(u.found.seq, rec_mem[u.found.slot][u.best_leaf]);
+    assert !isundefined(u.found.seq) "descender selects an undefined record";
+    assert u.found.seq = u.expect.seq "top of book differs from the reference (record)";
+  end;
+  undefine u;
+  u.live := false;
+end;
+
 -- Update u is in its cycle c, and v is the update one frame ahead when ahead is
 -- true. Every cycle handles the oldest update first, so v has already done its
 -- own part of the cycle, which is how a change known in the same cycle (the
@@ -449,7 +473,8 @@ end;
 procedure Step(c : cycle_t; var u : update_t; ahead : boolean; var v : update_t;
                var mid_alloc : boolean; var leaf_alloc : boolean;
                var mid_release : boolean; var mid_released : mid_node_t;
-               var leaf_release : boolean; var leaf_released : leaf_node_t);
+               var leaf_release : boolean; var leaf_released : leaf_node_t;
+               var record_read : boolean; var record_write : boolean);
 var best : -1..7;
     same : boolean;
 begin
@@ -745,6 +770,7 @@ begin
     if u.written then
       if u.kind = WRITE then
         rec_mem[u.slot][u.leaf_node] := u.rec;
+        record_write := true;
       else
         undefine rec_mem[u.slot][u.leaf_node];
       end;
@@ -791,7 +817,7 @@ begin
     undefine u.old;
 
   -- ---------------------------------------------------------------------------
-  -- LB and REC read, leaf encode, record select, answer
+  -- LB read, leaf encode, price
   -- ---------------------------------------------------------------------------
   case 11:
     if Walks(u) then
@@ -802,8 +828,6 @@ begin
           u.found.empty := true;
         else
           u.found.slot := best;
-          CopySeq(u.found.seq, rec_mem[best][u.best_leaf]);
-          assert !isundefined(u.found.seq) "descender selects an undefined record";
         end;
       end;
 
@@ -812,13 +836,29 @@ begin
         assert u.found.root = u.expect.root
              & u.found.mid  = u.expect.mid
              & u.found.slot = u.expect.slot "top of book differs from the reference (price)";
-        assert u.found.seq = u.expect.seq "top of book differs from the reference (record)";
       end;
     end;
-    undefine u;
-    u.live := false;
+
+    -- A later record read needs only the slot, the leaf node and the
+    -- expected record
+    if RECORD_READ > 11 then
+      undefine u.kind;
+      undefine u.book;
+      undefine u.reject;
+      undefine u.expect.reject;
+      undefine u.found.root;
+      undefine u.found.mid;
+      undefine u.expect.empty;
+      undefine u.expect.root;
+      undefine u.expect.mid;
+      undefine u.expect.slot;
+    end;
 
   else
+  end;
+
+  if c = RECORD_READ then
+    ReadRecord(u, record_read);
   end;
 end;
 
@@ -827,7 +867,9 @@ end;
 -- =============================================================================
 
 procedure Cycle(phase : phase_t);
-var mid_alloc     : boolean;
+var record_read   : boolean;
+    record_write  : boolean;
+    mid_alloc     : boolean;
     leaf_alloc    : boolean;
     mid_release   : boolean;
     mid_released  : mid_node_t;
@@ -835,6 +877,8 @@ var mid_alloc     : boolean;
     leaf_released : leaf_node_t;
     none          : update_t;
 begin
+  record_read  := false;
+  record_write := false;
   mid_alloc    := false;
   leaf_alloc   := false;
   mid_release  := false;
@@ -845,23 +889,30 @@ begin
   none.live := false;
 
   for k : age_t do
-    alias a : 2-k do
+    alias a : LAST_AGE-k do
       if stage[a].live then
-        if a < 2 then
+        if a < LAST_AGE then
           if stage[a+1].live then
             Step(4*a + phase, stage[a], true, stage[a+1], mid_alloc, leaf_alloc,
-                 mid_release, mid_released, leaf_release, leaf_released);
+                 mid_release, mid_released, leaf_release, leaf_released,
+                 record_read, record_write);
           else
             Step(4*a + phase, stage[a], false, none, mid_alloc, leaf_alloc,
-                 mid_release, mid_released, leaf_release, leaf_released);
+                 mid_release, mid_released, leaf_release, leaf_released,
+                 record_read, record_write);
           end;
         else
           Step(4*a + phase, stage[a], false, none, mid_alloc, leaf_alloc,
-               mid_release, mid_released, leaf_release, leaf_released);
+               mid_release, mid_released, leaf_release, leaf_released,
+               record_read, record_write);
         end;
       end;
     end;
   end;
+
+  -- The record banks share one address bus and one port each, so a record
+  -- read and a record write in one cycle collide on every bank
+  assert !(record_read & record_write) "record banks read and written in one cycle";
 
   -- Frees land at the end of the cycle. With frees on phase 2 and allocations
   -- on phases 1 and 3 they never meet. The allocator without the DR-4 fix
@@ -998,9 +1049,10 @@ end;
 procedure Frame(live : boolean; kind : kind_t; b : book_t; r : root_t;
                 m : mid_t; s : slot_t);
 begin
-  assert !stage[2].live "update still in flight after its answer cycle";
-  stage[2] := stage[1];
-  stage[1] := stage[0];
+  assert !stage[LAST_AGE].live "update still in flight after its answer cycle";
+  for a := LAST_AGE to 1 by -1 do
+    stage[a] := stage[a-1];
+  end;
 
   undefine stage[0];
   alias u : stage[0] do

@@ -44,6 +44,9 @@ RUNS = [
     ("pipeline_no_new_mid",      "pipeline", {"FIX_NEW_MID": 0},                         "mid bit undefined at the mid hit"),
     ("pipeline_no_book_valid",   "pipeline", {"FIX_BOOK_VALID": 0},                      "root bit undefined at the root hit"),
     ("pipeline_no_leaf_forward", "pipeline", {"FIX_NEW_LEAF": 0, "FIX_LB_WHOLE": 0},    "leaf bitmap bit undefined when its emptiness is taken"),
+
+    ("pipeline_one_bank",        "pipeline", {**RECORDS, "RECORD_READ": 12},             None),
+    ("pipeline_one_bank_late",   "pipeline", {**RECORDS, "RECORD_READ": 13},             "record banks read and written in one cycle"),
 ]
 
 TIME_LIMIT = 300
