@@ -29,6 +29,7 @@ include grade/1g.mk
 include derivative/compact.mk
 include lowpower/lp.mk
 include tests/read_data/read_data.mk
+include tests/gating/gating.mk
 
 .PHONY: help ci signoff-function signoff-early signoff signoff-record lock
 
@@ -89,7 +90,7 @@ CI_STEPS = cases-check signoff-function eco1-function place check-floorplan powe
            1g-function 1g-place 1g-check-floorplan 1g-power-sources-check 1g-equiv 1g-signoff-early \
            compact-place compact-check-floorplan compact-check-floorplan-wrong-die compact-power-sources-check \
            compact-equiv compact-signoff-early \
-           lp-function read-data-eco1 read-data-lp read-data-bad lp-place lp-check-floorplan lp-power-sources-check \
+           lp-function read-data-eco1 read-data-lp read-data-bad gating-lp gating-bad lp-place lp-check-floorplan lp-power-sources-check \
            lp-equiv lp-signoff-early
 
 .PHONY: ci-steps

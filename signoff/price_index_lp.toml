@@ -112,3 +112,18 @@ built     = "build/lp/handoff/price_index_shift.sdc"
 [[rebuilt]]
 committed = "handoff/lp/price_index_pins.csv"
 built     = "build/lp/handoff/price_index_pins.csv"
+
+# ==============================================================================
+# Gated SRAM clock bench
+# ==============================================================================
+
+# Each macro clocked at exactly its enabled edges, and enabled only in its phases
+[[extra_bench]]
+top      = "gating_tb"
+files    = ["tests/gating/gating_tb.sv", "tests/gating/gating_check.sv", "build/lp/src/tb/price_index_tb.sv"]
+plusargs = ["+test=workload +cases=build/lp/src/tests/cases +record_read_phase=0",
+            "+test=hazards +cases=build/lp/src/tests/cases +record_read_phase=0",
+            "+test=pools +cases=build/lp/src/tests/cases +record_read_phase=0",
+            "+test=reset +cases=build/lp/src/tests/cases +record_read_phase=0",
+            "+test=random_start +cases=build/lp/src/tests/cases +record_read_phase=0 +verilator+rand+reset+2 +verilator+seed+11",
+            "+test=scan_capture +cases=build/lp/src/tests/cases +record_read_phase=0"]
