@@ -332,6 +332,22 @@ proc check_unique_names {} {
     if {[llength $clashes]} { error "[llength $clashes] nets share a name with an instance, such as [lindex $clashes 0]" }
 }
 
+# A setup repair that is taken back can leave a hold buffer that it inserted
+# on the way with no load. Such buffers are removed with their open nets.
+proc remove_idle_buffers {} {
+    set removed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    if {[llength $removed]} { puts "removed [llength $removed] buffers that drive nothing: [join $removed { }]" }
+}
+
 # Every buffer and inverter drives a load, but for the spares, whose outputs
 # stay open until an ECO uses them
 proc check_loaded_buffers {} {

@@ -104,6 +104,7 @@ check_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+remove_idle_buffers
 detailed_placement
 check_placement
 

@@ -28,6 +28,15 @@ SIGNOFF_DIR         := $(GRADE_DIR)/signoff
 export GROUTE_REROUTE    = 1
 
 # ==============================================================================
+# ECO on the routed layout
+# ==============================================================================
+
+# The first full pass read 0.363 ns at the inputs of the scan_en tree's second
+# level at SS, over sign-off's 0.32 ns, as the narrow derivative did. The ECO
+# stage sizes the tree's upper level on the extracted layout.
+export ECO_SCAN_EN_BUFFER = BUFx8_ASAP7_75t_R
+
+# ==============================================================================
 # Hand-off views
 # ==============================================================================
 
