@@ -64,7 +64,8 @@ lp-function: $(LP_STAMP)
 # so the base digest of 1.1 does not apply.
 LP_CHECK_TARGETS = check-clock-tree check-layers check-utilization check-spares check-scan-shift check-reset \
                    check-timing-models
-LP_CHECK_VARS = CHECK_DIR=$(LP_DIR)/checks CHECK_UTILIZATION= CHECK_TARGETS="$(LP_CHECK_TARGETS)"
+LP_CHECK_VARS = CHECK_DIR=$(LP_DIR)/checks CHECK_UTILIZATION= CHECK_RTL_MODELS=tests/models/lvt_cells.sv \
+                CHECK_TARGETS="$(LP_CHECK_TARGETS)"
 
 lp-own-checks: $(LP_STAMP)
 	@$(LP_MAKE) layout handoff

@@ -71,3 +71,21 @@ price_index_eco1,setup_slack_ns,0.080491
 price_index_eco1,synth_cells,17611
 price_index_eco1,timed_endpoints,23594
 price_index_eco1,wire_length_um,405432
+price_index_lp,bench_cycles,13890
+price_index_lp,bench_cycles_per_update,4
+price_index_lp,bench_latency_cycles,20
+price_index_lp,bench_window_end_ns,17205.5
+price_index_lp,bench_window_start_ns,2311.1
+price_index_lp,cell_area_um2,3551.8
+price_index_lp,core_area_um2,46727
+price_index_lp,die_area_um2,48653.5
+price_index_lp,excepted_endpoints,0
+price_index_lp,exceptions,4
+price_index_lp,hold_slack_ns,0.016133
+price_index_lp,latency_spread_cycles,0
+price_index_lp,period_ns,1.2412
+price_index_lp,power_mw,100.241
+price_index_lp,setup_slack_ns,0.082133
+price_index_lp,synth_cells,17431
+price_index_lp,timed_endpoints,21017
+price_index_lp,wire_length_um,407240

@@ -22,6 +22,8 @@ CHECK_NETLIST      ?= $(FLOW_DIR)/$(CHECK_STAGE).v
 CHECK_CHAIN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.tsv
 CHECK_SYNTH        ?= $(FLOW_DIR)/1_synth.v
 CHECK_RTL          ?= $(RTL_FILES)
+# Models of LVT kit cells that the RTL instantiates (release 1.5's SRAM gates)
+CHECK_RTL_MODELS   ?=
 
 # ==============================================================================
 # Targets of the specification
@@ -202,7 +204,7 @@ check-reset: check-reset-rtl check-reset-netlist
 check-reset-rtl: $(CHECK_RTL)
 	@mkdir -p $(CHECK_RESET_DIR)
 	@rm -f $(CHECK_RESET_DIR)/rtl.log $(CHECK_RESET_DIR)/rtl.figures
-	@printf '%s\n' scripts/reset_check_tb.sv $(CHECK_MACRO_MODELS) $(CHECK_RTL) \
+	@printf '%s\n' scripts/reset_check_tb.sv $(CHECK_MACRO_MODELS) $(CHECK_RTL_MODELS) $(CHECK_RTL) \
 	  $(addprefix -v ,$(CHECK_RTL_CELLS)) > $(CHECK_RESET_DIR)/rtl.f
 	@$(call check_reset_run,rtl)
 

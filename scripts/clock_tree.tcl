@@ -129,6 +129,13 @@ foreach pin [get_pins -hierarchical *] {
 }
 set slews     [lsort -real -decreasing -index 0 $slews]
 set worst     [lindex $slews 0]
+
+# The SRAM clock pins' own worst, which a gate in front of each pin drives
+set sram_worst {}
+foreach item $slews {
+    set pin [get_pins [lindex $item 1]]
+    if {[get_property [$pin instance] ref_name] in $::env(CHECK_MACROS)} { set sram_worst $item; break }
+}
 set slew_over {}
 if {[llength $clock_slew_limits]} {
     set slew_limit [tcl::mathfunc::min {*}$clock_slew_limits]
@@ -168,6 +175,9 @@ foreach {name group} [list registers $register_arrivals SRAMs $macro_arrivals] {
         [tcl::mathfunc::min {*}$group] [tcl::mathfunc::max {*}$group]]
 }
 puts $out [format "%-18s %.1f ps at %s, %d clock pins" "worst clock slew" [lindex $worst 0] [lindex $worst 1] [llength $slews]]
+if {[llength $sram_worst]} {
+    puts $out [format "%-18s %.1f ps at %s" "SRAM clock slew" {*}$sram_worst]
+}
 if {[llength $clock_slew_limits]} {
     puts $out [format "%-18s %.1f ps, %d pins over" "clock slew limit" $slew_limit [llength $slew_over]]
 } else {
@@ -182,6 +192,7 @@ puts $out $latency
 puts $out "FIGURE clock_insertion_${tag}_ps [format %.1f $insertion]"
 puts $out "FIGURE clock_skew_${tag}_ps [format %.1f $skew]"
 puts $out "FIGURE clock_slew_${tag}_ps [format %.1f [lindex $worst 0]]"
+if {[llength $sram_worst]} { puts $out "FIGURE clock_sram_slew_${tag}_ps [format %.1f [lindex $sram_worst 0]]" }
 close $out
 
 set summary [format "clock tree %s %s %s: insertion %.1f ps (at most %s), skew %.1f ps (at most %s), worst slew %.1f ps" \

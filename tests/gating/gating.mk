@@ -30,7 +30,7 @@ GATING_RECORD_PHASE := $(if $(filter %/02_one_bank_read.patch,$(LP_PATCHES)),0,3
 define gating_files
 	@mkdir -p $(GATING_DIR)/$(1)
 	@{ printf '%s\n' $(GATING_FILES) $(2)/tb/price_index_tb.sv; ls $(2)/tb/models/*.sv; \
-	   echo tests/read_data/cells.sv; ls $(2)/rtl/*.sv; printf -- '-v %s\n' $(BENCH_CELLS); } \
+	   echo tests/models/lvt_cells.sv; ls $(2)/rtl/*.sv; printf -- '-v %s\n' $(BENCH_CELLS); } \
 	  > $(GATING_DIR)/$(1)/files.f
 endef
 

@@ -9,7 +9,7 @@ include tools/read_data_sim.mk
 .PHONY: read-data-eco1 read-data-lp read-data-bad
 
 READ_DATA_DIR    := build/read_data
-READ_DATA_FILES  := tests/read_data/fakeram_array.sv tests/read_data/read_data_check.sv tests/read_data/cells.sv
+READ_DATA_FILES  := tests/read_data/fakeram_array.sv tests/read_data/read_data_check.sv tests/models/lvt_cells.sv
 READ_DATA_RUNNER := python3 tests/read_data/read_data_runs.py
 READ_DATA_MUTANT := tests/read_data/late_root.patch
 
