@@ -290,7 +290,69 @@ keeping the y positions of release 1.1, which depend only on the height,
 ``clk`` in channel mid2:leaf1, the reach of the spare cells in the narrower
 channels, and the frozen pin order meaning edge and order.
 
-7 Recomputed figures
+7 Review of gated SRAM clocks (release 1.5)
+============================================
+
+Release 1.5 (specification, section 6.10) puts a clock gate in front of each
+SRAM macro of release 1.2, so its plan went through the same review, on the
+requirements, the whole plan and the released design's SRAM wrappers, clock
+tree script and run records. The findings are in the table below. No
+requirement was eased.
+
+.. table:: Findings on the gated SRAM clocks
+
+   =====  ==========  =========================================  ===========================================  ========================================
+   Id     Severity    Failing case                               Fix                                          Covered by
+   =====  ==========  =========================================  ===========================================  ========================================
+   LP-1   serious     The plan put the register gates' ICGx1     ICGx6p67DC_ASAP7_75t_L, sized for the 25 fF  check-clock-tree at every corner and
+                      (RVT) where the flow puts a BUFx8 at each  pin, in a wrapper of its own at the pin in   mode, gated branches included, on the
+                      macro. Into the 25 fF clk pin it gives     the buffer's place. The tree balances its    layout of run R29; sign-off clocks,
+                      about 185 ps of delay and 360 ps of slew   input as it balanced the buffer's, so the    electrical and slack, run R29; placed
+                      at SS (220 ps at TT), over the 60 ps       macro pins are balanced through it. It       trial timing of the gates and the
+                      limit at TT and the macro's 227 ps, and    gives 38.7 ps of delay and 47.8 ps of slew   ``prefix_q`` path, run R27
+                      arrives 134 ps after the buffer at SS.     at SS, about 10 ps less delay than the
+                      Balanced at its input, it raises skew      buffer (specification, section 6.10).
+                      from 34.9 ps to about 170 ps, fails setup
+                      of the MB read into ``prefix_q`` and
+                      costs about 50 ps of the +13.1 ps of hold
+                      at the macro inputs at FF. Every ICG is
+                      on the flow's don't-use list, so repair
+                      cannot size it up.
+   LP-2   minor       The plan's power table counted a walker    The enable and power tables follow the RTL,  enable table from the RTL of release
+                      read of every record bank. The RTL never   with at most 17 record bank-cycles a frame,  1.2, specification section 6.10;
+                      makes one, because a record is written     about 9.2 mW with the gates.                 measured figure of each macro in the
+                      whole and ``rec_ce`` is the walker's                                                    power record, run R29
+                      write or the descender's read.
+   LP-3   minor       The plan held that reading one record      The one-bank read came after the gates, as   placed trial of the one-bank read and its
+                      bank would add a cycle of latency. The     a separate change on its own trial, with     first routed pass, run R28; make model
+                      banks are idle in phases 0 and 2, so the   its enable path (LB read, 16-bit encode,     (pipeline_one_bank); the locked testbench
+                      chosen bank can be read in cycle 12 after  sixteen gates), the schedule, the            on the new copy, run R29
+                      LB's encode and the record still           specification and the pipeline model
+                      registered in cycle 13, for about 8 mW     updated. The record is selected by an
+                      less.                                      AND-OR on a registered one-hot slot, as in
+                                                                 release 1.2.
+   LP-4   minor       Nothing in the testbench showed that a     A bench checks for each memory that its      read-data-eco1, read-data-lp and
+                      macro's output is used only in the cycle   read data is taken only in the cycle after   read-data-bad in CI
+                      after a read. The plan counted on          a read. It runs on the copies of releases
+                      unknown-value checks, but the testbench    1.2 and 1.5 and is seen to fail on a copy
+                      is two-state and has none, so stale data   that takes one memory's data a cycle late.
+                      taken from a gated macro, which keeps its
+                      output, would pass every run.
+   =====  ==========  =========================================  ===========================================  ========================================
+
+The review also worked through, and found to hold: each macro's output used
+only in the cycle after its read (RB in cycle 1, RP in 1 and 8, MB and MP in 3
+and 10, LB in 5 and 12, the record banks in 12), with no write that completes
+on a later edge, every enable being a phase decode of registered flags, which
+leaves the gates their setup margin, reset clearing every flag behind an
+enable, the wrappers holding ``ce_in`` low while ``scan_en`` is high, so that a
+test pin tied to ``scan_en`` keeps shift and capture as in release 1.2, the
+baseline of 144.65 mW and its three parts, 2.167 mW of clock a macro, about
+111 mW with the gates against the goal of 120 mW, and the locked limits of
+release 1.5, which add only the ``power_mw`` goal to the block's and keep the
+die of release 1.1 as the outline goal.
+
+8 Recomputed figures
 ====================
 
 The reviewers also recomputed the following figures and found that they hold:

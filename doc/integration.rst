@@ -15,8 +15,9 @@ have a typical timing view only (derated by 10% at every corner) and their power
 is the specification's figure.
 
 Sections 1 to 9 give the 805.66 MHz block (releases 1.1 and 1.2). Section 10
-gives what differs in the 1 GHz grade (release 1.3), and section 11 what differs
-in the narrow derivative (release 1.4).
+gives what differs in the 1 GHz grade (release 1.3), section 11 what differs
+in the narrow derivative (release 1.4), and section 12 what differs in the
+release with gated SRAM clocks (release 1.5).
 
 1 Views
 =======
@@ -459,3 +460,64 @@ denser M5 straps of the 1 GHz grade, which the chip does not see. Reset, scan
 and the spare cells follow sections 5, 7 and 8. The farthest logic cell lies
 24.2 um from a spare cluster, and the scan shift check passed on all 8 chains in
 run R24.
+
+12 Gated SRAM clocks (release 1.5)
+==================================
+
+Release 1.5 is a drop-in for release 1.2. It has the same function, removal
+flag included, 20-cycle latency, throughput, ports, pins, pin order, outline,
+supply pins, feed points, clocks, modes, test pins and port budgets at
+805.66 MHz, and reads the block's SDC unchanged. Inside, a clock gate in front
+of each SRAM macro passes the clock only in the cycles in which the macro is
+accessed, and the descender reads one record bank a frame instead of sixteen.
+Its level is ``price_index_lp``, and the figures of this section come from run
+R29.
+
+What the chip sees of the change is power and drop. The table below compares
+them with release 1.2. Both rest on the SRAMs' estimated power (83 mW, the
+same in both releases) and their Liberty power, and are estimates.
+
+.. table:: Power and drop of release 1.5 against release 1.2
+
+   ==============================  ==================  ==================
+   Figure                          Release 1.2 (R18)   Release 1.5 (R29)
+   ==============================  ==================  ==================
+   power on the workload           144.7 mW            100.2 mW
+   SRAMs' Liberty power            56.4 mW             12.4 mW
+   logic and clock tree            5.2 mW              4.9 mW
+   static drop, VDD                18.3 mV (2.61%)     12.6 mV (1.80%)
+   static drop, VSS                16.3 mV (2.33%)     11.8 mV (1.69%)
+   ==============================  ==================  ==================
+
+The chip's four engines thus draw about 178 mW less in all. The block's share
+of the 3% drop limit is unchanged, and its own drop falls by about a third.
+
+The timing seen at the ports is that of section 4. The clock tree is built
+anew for the new netlist, so the chip balances it by the clock tree arcs of the
+release's Liberty models, as for every release. The table below gives the
+figures that the chip's timing sees.
+
+.. table:: Timing figures of release 1.5 (run R29)
+
+   ==============================  ==========================================
+   Figure                          Value
+   ==============================  ==========================================
+   setup slack, func, SS           +82.1 ps
+   hold slack, FF                  +16.1 ps
+   clock insertion, skew (SS)      297.6 ps, 38.1 ps (project's clock check)
+   skew at the port registers      13.4 ps (SS), 11.9 ps (FF)
+   cells                           17,431 synthesized, SLVT 0%
+   ==============================  ==========================================
+
+The release has a separate set of the views of section 1, written from its
+database by ``make lp-handoff`` into ``build/lp/handoff/`` and committed in
+``handoff/lp/`` (renewed by ``make lp-handoff-update``). The sign-off
+configuration ``signoff/price_index_lp.toml`` holds each committed view equal
+to the one it rebuilds. The LEF abstract and the pin order equal those of
+release 1.1, and the project's model check passed on the four Liberty models.
+
+During scan shift each gate passes the clock, as the register gates do, and
+the SRAMs are held idle as in release 1.2, so scan and the spare cells follow
+sections 7 and 8. The scan shift check passed on all 8 chains, and the
+farthest logic cell lies 28.5 um from a spare cluster.
+

@@ -21,6 +21,10 @@ Prices are held as 16-bit tick offsets from the instrument's anchor. The best
 level of an ask book is the one with the lowest offset, and that of a bid book
 the one with the highest offset.
 
+Release 1.5 gates the clocks of the SRAMs and changes nothing that is seen at
+the ports. Its function, latency, reset, modes and the timing of every port are
+those of release 1.2.
+
 2 Ports
 =======
 

@@ -97,7 +97,8 @@ cycle, so each memory has four slots a frame, one for each phase.
    MB          2            7             9
    MP bank     2            8             9, all four banks
    LB          4            9             11
-   REC bank    none         9             11, all sixteen banks
+   REC bank    none         9             11, all sixteen banks (12, one
+                                          bank, from release 1.5)
    ==========  ===========  ============  ==============================
 
 A level record is always written whole, so the walker never reads REC and its
@@ -118,6 +119,14 @@ pointer in cycle 10, and encodes the leaf bitmap and selects one of the sixteen
 records in cycle 12. Record and price are registered at the end of cycle 13. The
 output formatter holds them for 3 minus the wait and then loads the output
 register, so every record leaves 20 cycles after its packet.
+
+From release 1.5 the descender reads only the record bank of the best slot
+(section 6.10). It encodes the leaf bitmap in cycle 12 and reads that bank in
+the same cycle, phase 0, in which every record bank is idle. In cycle 13 it
+selects the record from that bank with the registered slot, and the record
+and price are registered at the end of cycle 13 as before. The next update's
+record write lands in its cycle 9, which is cycle 13 of this update, after the
+read.
 
 4.2 Hazards
 -----------
@@ -895,6 +904,272 @@ file ``signoff/power_sources_compact.toml``, and not the block's. The block's
 feed-point file, with 35 points a rail, stays that of releases 1.1 to 1.3. The
 [frozen] table starts from the rebuilt final database of release 1.1 and keeps
 its ports and pin order.
+
+6.10 Gated SRAM clocks (release 1.5)
+-------------------------------------
+
+Release 1.5 is release 1.2 with a clock gate in front of the clock pin of each
+of the 24 SRAM macros, so that a macro receives a clock edge only in the cycles
+in which it is accessed. It is a drop-in for release 1.2, with the same
+function, latency (20 cycles), throughput, ports, pins, pin order, outline,
+clocks, port budgets and modes at 805.66 MHz. Nothing changes at the ports
+(Price-Level Index Engine: Interface, section 1). Its level and sign-off
+configuration are ``price_index_lp``. Releases 1.1 to 1.4 stay as released and
+rebuild unchanged.
+
+**Enables.** The table below gives the frame cycles in which the RTL of release
+1.2 enables each macro (``ce_in`` high), with one row for each group of macros.
+The walker's requests are phase decodes of registered flags
+(``update_walker``), and the descender's are phase decodes of ``root_found``
+(``b_look`` and a root bitmap ``root_final`` that is not empty),
+``root_found_q`` and ``mid_found_q`` (``best_price_descender``). The top ORs
+the two for each memory (``rp_ce = walk_rp_ce | desc_root_ce``, and likewise for
+MB, MP and LB). The record banks take ``rec_ce = walk_rec_we |
+{16{desc_leaf_ce}}``, because the walker writes a whole record and never reads
+one. For the MP and REC groups the enabled cycles are counted per bank, out of
+16 and 64 bank-cycles a frame.
+
+.. table:: Enabled cycles of the macros in release 1.2 (cycle in the frame)
+
+   =============  ===========  ===========  ============  =======  ============  ======
+   Macros         Walker read  Walker       Descender     Phases   Enabled a     Share
+                               write        read                   frame, at
+                                                                   most
+   =============  ===========  ===========  ============  =======  ============  ======
+   RB             0            7            none          0, 3     2             50%
+   RP             0            2            7             0, 2, 3  3             75%
+   MB             2            7            9             1, 2, 3  3             75%
+   MP0 to MP3     2, one bank  8, one bank  9, all four   0, 1, 2  6 of 16       37.5%
+   LB             4            9            11            0, 1, 3  3             75%
+   REC0 to REC15  none         9, one bank  11, all       1, 3     17 of 64      26.6%
+                                            sixteen
+   =============  ===========  ===========  ============  =======  ============  ======
+
+A slot is used only when its update needs it. Every update whose anchor is
+valid reads RB in cycle 0 (``a_look``), and one whose offset is also in range
+reads RP (``a_keyed``). An update that holds a mid node reads MB and the MP bank
+m[5:4] in cycle 2 and writes RB and MB in cycle 7. One that holds a leaf reads
+LB in cycle 4 and writes it in cycle 9. RP is written in cycle 2 only when a new
+mid node is taken, the MP bank m[5:4] in cycle 8 only when a new leaf is taken,
+and the record bank s in cycle 9 only by an insert (``c_insert``, an add or
+change with a quantity above zero). The descender reads RP in cycle 7, MB and
+all four MP banks in cycle 9, and LB and all sixteen record banks in cycle 11,
+and only while the book's final root bitmap is not empty. At full rate, one
+update every four cycles, each phase slot of the table belongs to one of the
+overlapping updates, so the table gives the most enabled cycles of a frame.
+
+The counts agree with the plan's table of enabled cycles, which already had no
+walker read of the record banks. They differ from it in one respect. The plan
+counted the two walker accesses of the MP banks and the walker write of a record
+in every frame, where the RTL makes the MP write only with a new leaf and the
+record write only with an insert, as it makes the third RP cycle only with a new
+mid node. A frame without these enables the MP group in 5 of 16 bank-cycles
+(31.3%), the record banks in 16 of 64 (25.0%) and RP in 2 of 4 (50%), so the
+shares in the table are upper ends.
+
+**Clock power.** The ``clk`` pin of each macro draws 1.345 pJ on each edge in
+the macro's Liberty, whether or not the macro is enabled, which is 2.167 mW at
+805.66 MHz. The figures of release 1.2 come from sign-off's instance power
+report of run R18, whose layout run R25 rebuilt byte for byte. The block draws
+144.65 mW there, of which 83 mW is the specification's SRAM estimate (section
+6.4) that sign-off adds, 56.42 mW the macros' Liberty power and 5.23 mW the
+logic and clock tree. The macros' internal power is 52.12 mW, all of it clock
+power but for a few microwatts at the input pins. Their leakage (3.09 mW) and
+the switching of their outputs (1.21 mW) make up the rest.
+
+The table below gives the internal power of each group in run R18 and the
+estimate with its clock gated, which is that power times the share of enabled
+cycles. The last column adds the read of one record bank a frame in place of
+sixteen (one descender read and one walker write over the sixteen banks, 2 of
+64 bank-cycles, the share in parentheses). That read is the release's second
+change, described below. The gated figures are estimates.
+
+.. table:: Clock power of the macros (mW)
+
+   =============  =====  ========  ==============  ========  =============
+   Macros         Count  Internal  Enabled share,  Gated     Gated, one
+                         (R18)     at most         estimate  record bank
+                                                             read
+   =============  =====  ========  ==============  ========  =============
+   RB             1      2.176     50%             1.09      1.09
+   RP             1      2.171     75%             1.63      1.63
+   MB             1      2.176     75%             1.63      1.63
+   MP0 to MP3     4      8.685     37.5%           3.26      3.26
+   LB             1      2.176     75%             1.63      1.63
+   REC0 to REC15  16     34.739    26.6% (3.1%)    9.23      1.09
+   all            24     52.123                    18.47     10.32
+   =============  =====  ========  ==============  ========  =============
+
+The table below gives the block's power with these estimates against the
+figures of release 1.2. Sign-off adds the SRAM estimate whatever the enables,
+and the logic and clock tree are taken as in run R18. The gates take the place
+of the 24 BUFx8 buffers at the macros, which drew 13 uW each there, and draw
+power of the same order.
+
+.. table:: Power of the block (mW)
+
+   ================================  ===========  ========  =============
+   Figure                            Release 1.2  Gated     Gated, one
+                                     (R18)        estimate  record bank
+                                                            read, estimate
+   ================================  ===========  ========  =============
+   SRAM estimate added by sign-off   83.00        83.00     83.00
+   macros' Liberty power             56.42        22.77     14.62
+   logic and clock tree              5.23         5.23      5.23
+   block                             144.65       111.00    102.85
+   ================================  ===========  ========  =============
+
+With the gates alone the estimate is 111.0 mW, 23% less than the 144.7 mW of
+release 1.2 and 9.0 mW under the goal of at most 120.0 mW (``power_mw`` in the
+locked limits of release 1.5). With the read of one record bank it is 102.9 mW,
+29% less than release 1.2.
+
+**Gate.** The gate is the kit's ICGx6p67DC_ASAP7_75t_L (LVT), in a wrapper of
+its own (``sram_clock_gate``) inside each SRAM wrapper, and it drives the
+macro's 25 fF ``clk`` pin directly. It takes the place of the BUFx8_ASAP7_75t_L
+that the flow puts at each macro in releases 1.1 to 1.4, and the clock tree
+balances its clock input as it balanced that buffer's input. Its enable (ENA)
+is the macro's ``ce_in`` (``ce & ~scan_en``), and no wider enable is used. The
+gate latches ENA while CLK is low, so an edge passes exactly when ``ce_in`` is
+high at that edge. That is at every access of the macro and at no other edge,
+so no proof of a cover is needed. ENA must meet the gate's setup to the rising
+edge of CLK as ``ce_in`` meets the macro's, and both are phase decodes of
+registered flags. The test pin SE is tied to ``scan_en``, as in the register
+gates (``clock_gate``). During shift the macro is clocked with ``ce_in`` low, as
+in release 1.2, and in capture (``scan_en`` low) the gate follows ``ce_in``.
+
+The table below gives the rise delay (CLK to GCLK, or A to Y) and the output
+slew of the gate, of the buffer that it replaces and of the register gates'
+ICGx1_ASAP7_75t_R, from the kit's Liberty, into 25 fF with an input slew of
+40 ps.
+
+.. table:: Delay and slew into a macro clock pin (ps)
+
+   ======  ==================  ===============  ===============
+   Corner  ICGx6p67DC_L        BUFx8_L          ICGx1_R
+           delay / slew        delay / slew     delay / slew
+   ======  ==================  ===============  ===============
+   SS      38.7 / 47.8         49.3 / 45.7      183.6 / 356.6
+   TT      27.0 / 31.3         36.9 / 31.1      116.2 / 219.8
+   FF      20.1 / 22.7         28.8 / 23.7      78.5 / 149.5
+   ======  ==================  ===============  ===============
+
+At TT the gate's CLK pin is 6.17 fF, against 0.88 fF for the buffer's A pin.
+The slew limit on clock pins is 60 ps at TT, the tree's target, and the macro's
+own limit is 227 ps. The gate meets both with room, where ICGx1 is over both at
+SS. The gate is about 10 ps faster than the buffer at each corner, so the
+macro's clock arrives slightly earlier than in release 1.2. This helps hold at
+the macro inputs and the MB read into ``prefix_q``, and it costs the paths from
+registers into the macros about 10 ps of setup. Of the critical paths of
+section 7, only the root encode to the RP address ends at a macro.
+
+**Placement.** Each gate is placed at its macro's clock pin after global
+placement and is legalized beside it in the flow's placement step, so that its
+25 fF branch stays short. The clock tree is then built with the gates' clock
+inputs as sinks in place of the buffers.
+
+**Read data.** A gated macro receives no edge in an idle cycle and keeps its
+read data, so the design must take a memory's read data only in the cycle after
+a read of it (section 2). A separate bench checks this for every memory while
+the locked testbench runs. In each cycle that does not follow a read, it
+replaces the memory's read data with random values, so that data taken in any
+other cycle changes a record and the comparison with the reference model fails.
+It runs on the copies of releases 1.2 and 1.5 (``make read-data-eco1`` and
+``make read-data-lp``), and ``make read-data-bad`` sees it fail on a copy that
+takes one memory's data a cycle late. A second bench, run by sign-off as an
+extra bench of the release, checks that every macro is clocked at exactly the
+edges where its ``ce_in`` is high and is enabled only in the phases of the
+table above (REC in phases 0 and 1 with the one-bank read). It catches a gate
+whose test pin is inverted and an enable stuck at 1, which change only power
+and pass the locked testbench (``make gating-lp`` and ``make gating-bad``).
+
+**One-bank record read.** The record banks are idle in phases 0 and 2, so the
+descender reads only the best slot's bank in cycle 12 (phase 0), after LB's
+read in cycle 11 and the leaf encode in cycle 12 (section 4.1). The bank's
+``ce_in`` and its gate's enable come from the encoder's one-hot output, and
+the address from the held leaf node, selected by the phase decode alone. In
+cycle 13 the record is selected from that bank by an AND-OR on the slot's
+one-hot form, registered in cycle 12, and goes to the formatter's hold
+register, which takes it at the end of cycle 13 as before. The register of
+the selected record and its clock gate are gone, and 16 flip-flops hold the
+one-hot slot. A select decoded from the four-bit slot synthesized about 800
+more cells and left one gcell edge over at global route in channel mid2:leaf1
+(run R28), so the AND-OR keeps the shape of release 1.2's select. The banks
+that were not read hold older data, which the one-hot select never takes.
+With the one-bank read the record banks are enabled in at most 2 of 64
+bank-cycles a frame, one read and one write.
+
+**Placed trial.** The table below gives the placed timing at SS with scan
+flops, OCV, uncertainty and ideal clocks (runs R27 and R28). The trial met
+the period with 4.5% of it to spare. Sign-off's power check needs routed
+nets, so the placed trial's power is the estimate of the table above; the
+first routed layout measured it.
+
+.. table:: Placed trial timing at SS (slack)
+
+   ================================================  =============  =============
+   Path                                              Gates alone    Release 1.5
+                                                     (R27)          (R28)
+   ================================================  =============  =============
+   worst setup                                       +57.5 ps       +55.6 ps
+   gate enables (ENA), 24 gates                      +231.6 ps      +270.6 ps
+   LB read, encode, record gate enable               none           +270.6 ps
+   LB read, encode, record bank ``ce_in``            none           +298.4 ps
+   registered slot, select, hold register            none           +309.2 ps
+   record bank read, select, hold register           none           +512.6 ps
+   MB read into ``prefix_q``                         +91.1 ps       +118.3 ps
+   ================================================  =============  =============
+
+**Sign-off.** The layout of release 1.5 passed the whole sign-off with its
+locked limits and the power goal (run R29). The table below gives its figures
+against those of release 1.2 (run R18, rebuilt in run R25).
+
+.. table:: Figures of release 1.5 against release 1.2
+
+   ==================================  ===============  ===============
+   Figure                              Release 1.2      Release 1.5
+   ==================================  ===============  ===============
+   power on the workload               144.65 mW        100.24 mW
+   macros' Liberty power               56.42 mW         12.39 mW
+   logic and clock tree                5.23 mW          4.85 mW
+   static drop, VDD                    18.3 mV (2.61%)  12.6 mV (1.80%)
+   static drop, VSS                    16.3 mV (2.33%)  11.8 mV (1.69%)
+   setup at SS                         +80.5 ps         +82.1 ps
+   hold at FF                          +13.1 ps         +16.1 ps
+   clock insertion, skew (SS)          288.3, 34.9 ps   297.6, 38.1 ps
+   SRAM clock pins' slew, SS and TT    not measured     39.2, 26.1 ps
+   synthesized cells                   17,611           17,431
+   ==================================  ===============  ===============
+
+Power and drop rest on the SRAMs' estimated power and are estimates. The
+gates' clock inputs are the tree's sinks in place of the buffers, and the
+macro pins lie within the registers' spread of arrival (the own clock check
+counts them as sinks). Hold at FF at the macro inputs, timed by the router on
+the final layout, is +21.7 ps at the least (MP1, ``wd_in``), and at the gates'
+enables +147.3 ps.
+
+**Power record.** The table below gives each group's enabled share of the
+cycles on the workload (the transitions of its clock pin against those of
+``clk`` in sign-off's activity) and its Liberty power before and after, from
+sign-off's instance power report (runs R18 and R29).
+
+.. table:: Macro power on the workload (mW)
+
+   =============  ===============  ===================  ===================
+   Macros         Enabled share    Internal, 1.2 (R18)  Internal, 1.5 (R29)
+   =============  ===============  ===================  ===================
+   RB             48.9%            2.176                1.069
+   RP             49.9%            2.171                1.087
+   MB             72.3%            2.176                1.575
+   MP0 to MP3     28.2 to 34.0%    8.685                2.732
+   LB             72.2%            2.176                1.573
+   REC0 to REC15  1.9 to 2.7%      34.739               0.855
+   all 24                          52.123               8.890
+   =============  ===============  ===================  ===================
+
+The measured shares lie under the table's upper ends, since an update at full
+rate does not use every slot. The 24 gates draw 0.07 mW together, against
+0.31 mW for the buffers that they replace.
 
 7 Budgets
 =========
