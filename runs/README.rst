@@ -19,15 +19,19 @@ release 1.2 leaves as it is. grid_1g.png is the same picture of the 1 GHz
 grade's grid, with its wider and denser M5 straps, from the layout of run R19.
 layout_compact.png and grid_compact.png are the same pictures of the narrow
 derivative, with LB in the root column's notch, from the layout of run R24,
-which run R25 rebuilt exactly.
+which run R25 rebuilt exactly. layout_lp.png is the same picture of release
+1.5, with gated SRAM clocks, from the layout of run R29, which run R30 rebuilt
+exactly.
 signoff.csv is written by the sign-off command's ``--record`` option, its rows
 of ``price_index`` in run R11, those of ``price_index_eco1`` on the build that
 run R18 repeated and those of ``price_index_1g`` in run R19, and
 r13_drc_windows.txt and r17_eco1_drc_windows.txt by ``scripts/drc_windows.py``
 (``make drc-windows``) in runs R13 and R17, as are r20_1g_drc_windows.txt in run
 R20, r22_1g_drc_windows.txt in run R22, and r26_compact_drc_windows.txt and
-r26_1g_drc_windows.txt in run R26. The rows of ``price_index_compact``
-in signoff.csv were written in run R24.
+r26_1g_drc_windows.txt in run R26, and r31_lp_drc_windows.txt,
+r31_compact_drc_windows.txt and r31_1g_drc_windows.txt in run R31. The rows of ``price_index_compact``
+in signoff.csv were written in run R24, and those of ``price_index_lp`` in run
+R29.
 
 .. table:: Runs
 
@@ -105,4 +109,24 @@ in signoff.csv were written in run R24.
    R26  sign-off DRC of 36        --           --       --          --                0      365 of 437 windows of the
         draws on the derivative                                                              derivative, 498 of 532 of
         and 12 more on the grade                                                             the grade read
+   R27  release 1.5, gates        +58.1 ps     0        +16.0 ps    0 edges after a   0      17,480 cells, 108.34 mW
+        alone: trial, first                             (FF)        second full
+        pass, ECO of the scan_en                                    route
+        tree
+   R28  release 1.5, one-bank     +72.1 ps     0        +16.5 ps    1 edge with the   0      17,431 cells with the
+        record read: function,    (flow)                (FF, flow)  decoded select,          one-hot select
+        model, placed trial,                                        0 with the
+        first pass                                                  one-hot select
+   R29  release 1.5: sign-off     +82.1 ps     0        +16.1 ps    0 edges           0      100.24 mW, 22,734 placed
+        PASS, own checks PASS,                          (FF)                                 cells, 53.1%
+        power record
+   R30  release 1.5: make         +82.1 ps     0        +16.1 ps    0, as R29         0      as R29; GDS of 1.1 to 1.4
+        signoff of the five                             (FF)                                 equal to R14's, R18's,
+        releases, every own                                                                  R19's and R24's, 1.5's to
+        check and the release                                                                R29's
+        bars PASS
+   R31  sign-off DRC draws of     --           --       --          --                0      280 of 532 windows of
+        release 1.5, the                                                                     1.5, 388 of 437 of the
+        derivative and the grade                                                             derivative, 507 of 532 of
+                                                                                             the grade read
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

@@ -11,7 +11,10 @@ release 1.2 each top-of-book record also flags whether its update was a removal
 is a 1 GHz grade of release 1.2 for the same place on the chip, with the same
 20-cycle latency (20.0 ns). Release 1.4 is a narrow derivative of release 1.2
 at 805.66 MHz, laid out anew for a slot 230 um wide: a die of 229.986 x 180.090
-um (41,418 um2), 85% of the area of release 1.1.
+um (41,418 um2), 85% of the area of release 1.1. Release 1.5 is a drop-in for
+release 1.2 that gates each SRAM macro's clock with its own enable and reads
+one record bank a frame instead of sixteen: 100.2 mW on the workload against
+144.7 mW.
 
 ![routed layout of release 1.2, M4 wiring over the SRAM macros](runs/layout.png)
 
@@ -28,35 +31,38 @@ which built the grade after 1.1 and 1.2, and equal those of runs R19 and R21,
 but for the grade's setup slack in mode shift, which is taken from the report
 of run R25. The narrow derivative's figures come from run R25 (`make signoff`
 from a clean checkout of commit a8c57b3, which built the derivative after the
-three releases above), and equal those of run R24. Figures that rest on the
-SRAMs' typical-only timing view or on their estimated power are estimates.
+three releases above), and equal those of run R24. The figures of release 1.5
+(gated SRAM clocks) come from run R30 (`make signoff` from a clean checkout of
+commit 3b715e0, which built it after the four releases above), and equal
+those of run R29. Figures that rest on the SRAMs' typical-only timing view or
+on their estimated power are estimates.
 
-| Target | Limit, 805.66 MHz | Measured, 805.66 MHz | Limit, 1 GHz | Measured, 1 GHz | Limit, derivative | Measured, derivative | Source |
-|---|---|---|---|---|---|---|---|
-| Clock | 1241.2 ps | met in func at SS, TT, FF | 1000.0 ps | met in func at SS, TT, FF | 1241.2 ps | met in func at SS, TT, FF | sign-off slack |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +80.5 ps (func), +4.63 ns (shift) | slack >= 0 | +54.4 ps (func), +4.651 ns (shift) | slack >= 0 | +72.3 ps (func), +4.586 ns (shift) | sign-off slack |
-| Hold at SS and FF | slack >= 0 | +43.4 ps at SS, +13.1 ps at FF | slack >= 0 | +33.1 ps at SS, +10.3 ps at FF | slack >= 0 | +37.5 ps at SS, +12.7 ps at FF | sign-off slack |
-| Uncertainty, setup and hold | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | sign-off sdc |
-| Port budgets | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 450 ps, `tob_*` 500 ps | as constrained | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | sign-off sdc |
-| Timing exceptions | each with a reason | 4, the case analyses of the test pins | each with a reason | the same 4 | each with a reason | the same 4 | sign-off exceptions |
-| Clock insertion delay | at most 350 ps | 288.3 ps func, 287.3 ps shift (SS) | at most 350 ps | 296.2 ps func, 297.2 ps shift (SS) | at most 350 ps | 307.7 ps func, 302.2 ps shift (SS) | own clock script |
-| Clock skew | at most 80 ps | 34.9 ps (SS) | at most 80 ps | 37.1 ps (SS) | at most 80 ps | 40.4 ps (SS) | own clock script |
-| Port registers' clock arrival | within 5% of the period of the mean | 8.5 ps (SS), 10.2 ps (FF) | the same | 15.1 ps (SS), 17.5 ps (FF) | the same | 19.2 ps (SS), 12.0 ps (FF) | sign-off clocks |
-| SLVT cells | at most 25% | 0% | at most 25% | 0% | at most 25% | 0% | own utilization script |
-| Update-to-output latency | fixed, at most 24 cycles | 20 cycles (24.8 ns) | the same | 20 cycles (20.0 ns) | the same | 20 cycles (24.8 ns) | bench |
-| Throughput | one update per 4 cycles | 4.0 cycles per update | the same | 4.0 cycles per update | the same | 4.0 cycles per update | bench, workload run |
-| Static IR drop | at most 3% a rail | VDD 2.61%, VSS 2.33% (estimate) | at most 3%, SRAM power x 1000/805.66 | VDD 2.88% (20.1 mV), VSS 2.65% (estimate) | at most 3% a rail | VDD 2.24% (15.7 mV), VSS 2.27% (estimate) | sign-off ir |
-| Power on the workload | none | 144.7 mW on 1.1 (run R14, estimate) | none | 179.0 mW (estimate) | none | 144.5 mW (estimate) | sign-off power |
-| Feed points | M7, 40 um pitch a rail | 35 a rail, all on a 40 um lattice | the same | the same points | the same | 30 a rail, all on a 40 um lattice | flow, sign-off ir |
-| Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | none | 0 shapes | none | 0 shapes | own layer and mask checks |
-| Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um, core 265.842 x 175.770 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the slot's, at most 41,421 um2 | die 229.986 x 180.090 um (41,418 um2, 85% of 1.1's), core 225.666 x 175.770 um; ports and pin order of 1.1 | sign-off goals, frozen |
-| Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | reported | 51.9% at the floorplan, 53.2% final | reported | 61.1% at the floorplan, 62.5% final | flow, own script |
-| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read on 1.1 (run R13), every window of the ECO's nets on 1.2 (run R17) | clean | 0 judged markers, LVS pass, 0 violations; 498 of 532 windows read (runs R20, R22, R26) | clean | 0 judged markers, LVS pass, 0 violations; 365 of 437 windows read (run R26) | sign-off drc, lvs, routing |
-| Cells | at most 1.5 x 36,000 | 17,611 synthesized, 23,349 placed | the same | 17,574 synthesized, 23,601 placed | the same | 17,611 synthesized, 23,029 placed | sign-off size |
-| Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | the same | 50 clusters, 800 cells; 28.8 um | the same | 46 clusters, 736 cells; 24.2 um | own spare check |
-| Coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | the same | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | sign-off mutants |
-| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.5 ps | the same | func 1.7 ps (SS), 0.3 ps (FF); shift 1.8 ps, 0.4 ps (runs R22, R23) | the same | func 1.8 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.9 ps | own model check |
+| Target | Limit, 805.66 MHz | Measured, 805.66 MHz | Limit, 1 GHz | Measured, 1 GHz | Limit, derivative | Measured, derivative | Limit, gated SRAM clocks | Measured, gated SRAM clocks | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Power on the workload | none | 144.7 mW on 1.1 (run R14, estimate) | none | 179.0 mW (estimate) | none | 144.5 mW (estimate) | at most 120.0 mW | 100.2 mW (estimate), 31% under 1.2's 144.7 mW | sign-off power |
+| Clock | 1241.2 ps | met in func at SS, TT, FF | 1000.0 ps | met in func at SS, TT, FF | 1241.2 ps | met in func at SS, TT, FF | 1241.2 ps | met in func at SS, TT, FF | sign-off slack |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +80.5 ps (func), +4.63 ns (shift) | slack >= 0 | +54.4 ps (func), +4.651 ns (shift) | slack >= 0 | +72.3 ps (func), +4.586 ns (shift) | slack >= 0 | +82.1 ps (func), +4.779 ns (shift) | sign-off slack |
+| Hold at SS and FF | slack >= 0 | +43.4 ps at SS, +13.1 ps at FF | slack >= 0 | +33.1 ps at SS, +10.3 ps at FF | slack >= 0 | +37.5 ps at SS, +12.7 ps at FF | slack >= 0 | +34.2 ps at SS, +16.1 ps at FF | sign-off slack |
+| Uncertainty, setup and hold | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | sign-off sdc |
+| Port budgets | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 450 ps, `tob_*` 500 ps | as constrained | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | sign-off sdc |
+| Timing exceptions | each with a reason | 4, the case analyses of the test pins | each with a reason | the same 4 | each with a reason | the same 4 | each with a reason | the same 4 | sign-off exceptions |
+| Clock insertion delay | at most 350 ps | 288.3 ps func, 287.3 ps shift (SS) | at most 350 ps | 296.2 ps func, 297.2 ps shift (SS) | at most 350 ps | 307.7 ps func, 302.2 ps shift (SS) | at most 350 ps | 297.6 ps func, 294.6 ps shift (SS), SRAM pins included | own clock script |
+| Clock skew | at most 80 ps | 34.9 ps (SS) | at most 80 ps | 37.1 ps (SS) | at most 80 ps | 40.4 ps (SS) | at most 80 ps | 38.1 ps (SS); SRAM clock pins' slew 39.2 ps (SS), 26.1 ps (TT) | own clock script |
+| Port registers' clock arrival | within 5% of the period of the mean | 8.5 ps (SS), 10.2 ps (FF) | the same | 15.1 ps (SS), 17.5 ps (FF) | the same | 19.2 ps (SS), 12.0 ps (FF) | the same | 13.4 ps (SS), 11.9 ps (FF) | sign-off clocks |
+| SLVT cells | at most 25% | 0% | at most 25% | 0% | at most 25% | 0% | at most 25% | 0% | own utilization script |
+| Update-to-output latency | fixed, at most 24 cycles | 20 cycles (24.8 ns) | the same | 20 cycles (20.0 ns) | the same | 20 cycles (24.8 ns) | the same | 20 cycles (24.8 ns) | bench |
+| Throughput | one update per 4 cycles | 4.0 cycles per update | the same | 4.0 cycles per update | the same | 4.0 cycles per update | the same | 4.0 cycles per update | bench, workload run |
+| Static IR drop | at most 3% a rail | VDD 2.61%, VSS 2.33% (estimate) | at most 3%, SRAM power x 1000/805.66 | VDD 2.88% (20.1 mV), VSS 2.65% (estimate) | at most 3% a rail | VDD 2.24% (15.7 mV), VSS 2.27% (estimate) | at most 3% a rail | VDD 1.80% (12.6 mV), VSS 1.69% (estimate) | sign-off ir |
+| Feed points | M7, 40 um pitch a rail | 35 a rail, all on a 40 um lattice | the same | the same points | the same | 30 a rail, all on a 40 um lattice | the same | the block's 35 a rail | flow, sign-off ir |
+| Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | none | 0 shapes | none | 0 shapes | none | 0 shapes | own layer and mask checks |
+| Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um, core 265.842 x 175.770 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the slot's, at most 41,421 um2 | die 229.986 x 180.090 um (41,418 um2, 85% of 1.1's), core 225.666 x 175.770 um; ports and pin order of 1.1 | release 1.1's die | the same; ports, pins, pin order and outline equal to 1.1 | sign-off goals, frozen |
+| Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | reported | 51.9% at the floorplan, 53.2% final | reported | 61.1% at the floorplan, 62.5% final | 52% | 51.9% at the floorplan, 53.1% final | flow, own script |
+| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read on 1.1 (run R13), every window of the ECO's nets on 1.2 (run R17) | clean | 0 judged markers, LVS pass, 0 violations; 507 of 532 windows read (runs R20, R22, R26, R31) | clean | 0 judged markers, LVS pass, 0 violations; 388 of 437 windows read (runs R26, R31) | clean | 0 judged markers, LVS pass, 0 violations; 280 of 532 windows read (runs R29, R31) | sign-off drc, lvs, routing |
+| Cells | at most 1.5 x 36,000 | 17,611 synthesized, 23,349 placed | the same | 17,574 synthesized, 23,601 placed | the same | 17,611 synthesized, 23,029 placed | the same | 17,431 synthesized, 22,734 placed | sign-off size |
+| Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | the same | 50 clusters, 800 cells; 28.8 um | the same | 46 clusters, 736 cells; 24.2 um | the same | 50 clusters, 800 cells; 28.5 um | own spare check |
+| Coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | the same | 100% and 100% | the same | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 with the gated clock bench; 27 and 19 by the locked testbench alone | sign-off mutants |
+| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.5 ps | the same | func 1.7 ps (SS), 0.3 ps (FF); shift 1.8 ps, 0.4 ps (runs R22, R23) | the same | func 1.8 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.9 ps | the same | func 1.2 ps (SS), 0.3 ps (FF); shift 1.4 ps, 0.3 ps | own model check |
 
 Release 1.2 also holds its ECO to release 1.1: 0 cells added, removed, moved
 or resized and 18 nets rerouted (sign-off frozen and goals), base layers, pins,
@@ -97,6 +103,20 @@ CI passed on the last of them. Its settings are `flow/settings_compact.mk`
 over the block's, it reads the block's SDC, and its build is under
 `build/compact`. Its global route ends with no overflow edge.
 
+Release 1.5, gated SRAM clocks (`signoff/price_index_lp.toml`), is signed off:
+it passes the whole sign-off with the power goal, its release bars with
+nothing open and every own check of the project (run R30, commit 3b715e0,
+from a clean checkout). It is the RTL of release 1.2 with two patches of its
+own in `lowpower/lp/`: an LVT clock gate in front of each of the 24 SRAM clock
+pins, enabled by the macro's `ce_in`, and the record read of one bank a frame
+(specification, section 6.10). Its settings are `flow/settings_lp.mk` over the
+block's, it reads the block's SDC, and its build is under `build/lp`. It draws
+100.2 mW on the workload, 31% less than release 1.2 and under the goal of at
+most 120.0 mW. The layer digest of release 1.4
+(`handoff/compact/price_index_layers.digest`, from the GDS of run R24) is
+checked by `make signoff`. The commits after 3b715e0 change only run records
+and this README.
+
 Closed: the specification and review tables, both Murphi models, the reference
 model, the RTL at full size with NUM_INSTRUMENTS = 64, the testbench with ten
 runs (twelve on the patched copy), constraints of both modes with their
@@ -109,10 +129,41 @@ DRC window of the release 1.1 layout read by seeded sign-off runs (run R13),
 the 1 GHz grade's trial, grid, layout, views, own checks and sign-off
 (runs R19, R22 and R23), the layer digest of release 1.3 checked by
 `make signoff`, and the narrow derivative's floorplan, grid, layout, views,
-own checks and sign-off (runs R24 and R25).
+own checks and sign-off (runs R24 and R25), the layer digest of release 1.4,
+and release 1.5's gates, one-bank record read, read-data and gated clock
+benches, layout, views, own checks, power record and sign-off (runs R27 to
+R30).
 
 Open, and weak points:
 
+- Release 1.5's gated clock bench is an extra bench of its configuration, and
+  an extra bench does not count at a release. The two mutants in the gating
+  logic that only it catches (a gate's test pin inverted, an MP enable stuck
+  at 1) are survivors for the locked testbench, which catches 27 of 30 and 19
+  of 20 alone (run R29). The other two survivors of its draw,
+  `d_instrument[3]` inverted and `phase[0]` inverted in the load of
+  `root_found_q`, have no proof on release 1.5's copy.
+- The read-data bench of release 1.5 sees a stale take only when it changes a
+  compared record: a take whose effect is masked, a random value that happens
+  to equal the held word, or a take two cycles late after another read of the
+  same macro passes. It runs no scan shift. The gated clock bench does not
+  check shift mode, and it keeps its own copy of the design's phase counter.
+- Release 1.5's hold at FF at the macro inputs (+21.7 ps at the least) was
+  timed by the router on the final layout, not by sign-off, whose hold check
+  covers every end at once (+16.1 ps at FF, run R29). Its clock tree is 9 ps
+  deeper than release 1.2's at SS (297.6 against 288.3 ps), and the trial
+  layout of the gates alone read 329.4 ps (run R27), so the insertion delay
+  follows the placement with about 50 ps to the limit; the chip balances it by
+  the release's own models. Its flow's drop estimate still counts the
+  SRAM power of release 1.1 and reads high.
+- A full global route that finds no overflow writes no congestion markers, and
+  its report then keeps those of the route before it (run R27). The global
+  route stage now drops them before it routes again. The second full route
+  that run R24 tried on the derivative's MP select levers may have read such
+  old markers; its logs are gone, so that lever's reading is not confirmed.
+- Eight seeded sign-off DRC runs read 280 of the 532 windows of release 1.5's
+  layout with no judged marker, 171 of the 283 in the logic channels (runs
+  R29 and R31). The other 252 are open.
 - The plan places the pointer-select logic of MP2 and MP3 in channel
   mid2:leaf1 of the derivative. It is not met: every form tried (a region for
   the cells that only MP2 and MP3 feed, strips beside the MP pins, and the
@@ -124,9 +175,9 @@ Open, and weak points:
   area (channel leaf2:leaf3) reads 113% of what detailed routing can fill, and
   small changes upstream, such as BUFx8 in the whole scan enable tree, left one
   edge over (run R24).
-- Thirty-six seeded sign-off DRC runs read 365 of the 437 windows of the
-  derivative's layout with no judged marker (run R26). The other 72, most at
-  the die's west and east edges and over the SRAM columns, are open.
+- Forty-seven seeded sign-off DRC runs read 388 of the 437 windows of the
+  derivative's layout with no judged marker (runs R26 and R31). The other 49,
+  most at the die's west and east edges and over the SRAM columns, are open.
 - The grade's models follow sign-off's timer, which times a gate's inputs on
   one net one by one. A timer that times them as switching together (the
   router's default) reads the hold of `upd_valid` 19.7 ps stricter at SS and
@@ -139,10 +190,10 @@ Open, and weak points:
   channel B); the detailed route ends with 0 violations. The pointer-select
   logic of all four MP banks crowds channel A at MP1's pin edge.
 - The grade's drop on VDD is 20.1 mV, 0.1 mV over the aim of 20 mV and within
-  the limit of 21 mV, and its hold at FF is +10.3 ps. Forty-six seeded sign-off
-  DRC runs read 498 of the 532 windows of the grade's layout with no judged
-  marker (runs R20, R22 and R26); the other 34, most at the die's edge and over
-  the SRAM columns, are open.
+  the limit of 21 mV, and its hold at FF is +10.3 ps. Fifty-two seeded sign-off
+  DRC runs read 507 of the 532 windows of the grade's layout with no judged
+  marker (runs R20, R22, R26 and R31); the other 25, most at the die's edge and
+  over the SRAM columns, are open.
 - The sign-off DRC reads 107 of the die's 532 windows a run, drawn with a
   strong bias toward the logic channels. Run R13 read all 532 windows of the
   release 1.1 layout over 186 runs, and run R17 the six windows that the ECO's
@@ -175,6 +226,13 @@ RTL freeze: the RTL is frozen at commit 623a0cf. The outline is fixed: the die
 and core margin are settings of the floorplan stage.
 
 ## Release
+
+Release 1.5 is commit 3b715e0, release 1.2 with gated SRAM clocks and a record
+read of one bank a frame: the same function, latency, ports, pins, pin order,
+outline, clocks, port budgets and modes at 805.66 MHz, at 100.2 mW on the
+workload against 144.7 mW (integration notes, section 12). Its views are in
+`handoff/lp/` (LEF and pin order equal to 1.1's), and `make lp-handoff` builds
+them with the GDS, netlist and SPEF. Releases 1.1 to 1.4 stay as released.
 
 Release 1.4 is commit a8c57b3, the narrow derivative of release 1.2 for a slot
 230 um wide: the same function, latency, ports, pin order, clocks, port
@@ -221,6 +279,12 @@ release 1.1 stay in `handoff/`.
 | 1.4 | R25 | a8c57b3 | `make signoff` (1.1, the ECO, the grade and the derivative) | SIGNOFF PASS four times, own checks PASS on all four; GDS of 1.1, 1.2, 1.3 and 1.4 equal to R14's, R18's, R19's and R24's |
 | 1.4 | R25 | a8c57b3 | `signoff run signoff/price_index_compact.toml --release` | SIGNOFF PASS, nothing open |
 | 1.4 | R26 | a8c57b3 | seeded `--only drc` runs of the derivative and the grade | every run PASS; 365 of 437 and 498 of 532 windows read |
+| 1.5 | R27 | b04920c | gates alone: whole sign-off of a trial build | SIGNOFF FAIL on the scan_en tree's slew; electrical, slack and clocks PASS after the ECO; 108.3 mW |
+| 1.5 | R28 | 4132339 | one-bank read: function, model, placed trial and first pass | function PASS; the decoded select 1 edge over at global route, the one-hot select none |
+| 1.5 | R29 | 4132339 | `make lp-signoff-record`, `make lp-own-checks` | SIGNOFF PASS, own checks PASS, 100.2 mW |
+| 1.5 | R30 | 3b715e0 | `make signoff` (1.1, the ECO, the grade, the derivative and 1.5) | SIGNOFF PASS five times, own checks PASS on all five; GDS of 1.1 to 1.4 equal to R14's, R18's, R19's and R24's, and 1.5's to R29's |
+| 1.5 | R30 | 3b715e0 | `signoff run signoff/price_index_lp.toml --release` | SIGNOFF PASS, nothing open |
+| 1.5 | R31 | 3b715e0 | seeded `--only drc` runs of 1.5, the derivative and the grade | every run PASS; 280 of 532, 388 of 437 and 507 of 532 windows read |
 
 Release 1.0 (commit 3f059b6) had no spare cells. Its figures were +54.2 ps of
 setup at SS, +14.6 ps of hold at FF, 298.2 ps of insertion delay and 38.0 ps
@@ -240,18 +304,21 @@ The command that CI runs, and the one to run before a landing:
 
 It checks that the committed test cases equal the reference model's, runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the
-released sources, on the patched copy of release 1.2 and on the 1 GHz grade's
-copy, takes the flow of the block, of the grade and of the narrow derivative
-through global placement, holds each placed design to its floorplan targets
+released sources, on the patched copy of release 1.2, on the 1 GHz grade's
+copy and on release 1.5's copy, runs the read-data bench on the copies of 1.2
+and 1.5 and the gated clock bench on 1.5's (and sees both fail on their bad
+copies), takes the flow of the block, of the grade, of the narrow derivative
+and of release 1.5 through global placement, holds each placed design to its floorplan targets
 (and sees the derivative's check fail on a wrong die), proves each placed
 netlist equal to its RTL, and runs the early sign-off on each placed DEF.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, runs the project's own scripts and the full sign-off, does the
 same for the release 1.2 ECO on that layout (`make eco1-signoff`, with the
 1.2 layer digest), then for the 1 GHz grade (`make 1g-signoff`, with the 1.3
-layer digest) and for the narrow derivative (`make compact-signoff`). Any flow
-or check target runs on the grade as `make 1g-TARGET` and on the derivative
-as `make compact-TARGET`.
+layer digest), for the narrow derivative (`make compact-signoff`, with the 1.4
+layer digest) and for release 1.5 (`make lp-signoff`). Any flow or check
+target runs on the grade as `make 1g-TARGET`, on the derivative as
+`make compact-TARGET` and on release 1.5 as `make lp-TARGET`.
 `make model` runs the Murphi models, and `make formal-mutants` and
 `make formal-mutants-eco1` the mutant proofs on the released RTL and on the
 patched copy (all outside CI).
@@ -273,10 +340,11 @@ also gives their versions; nothing outside `tools/` names them.
 | `eco/` | release 1.2: patches of the RTL, model, case generator and testbench, design file of the patched copy, make rules of the ECO |
 | `grade/` | release 1.3, the 1 GHz grade: make rules and design file of the grade's copy |
 | `derivative/` | release 1.4, the narrow derivative: make rules and design file of the derivative's copy |
+| `lowpower/` | release 1.5, gated SRAM clocks: make rules, patches and design file of its copy |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and SRAM simulation models |
 | `model/` | Python reference model and Murphi models |
-| `tests/` | case generator, generated cases, mutant proofs |
+| `tests/` | case generator, generated cases, mutant proofs, the read-data and gated clock benches, models of LVT kit cells |
 | `constraints/` | SDC of the `func` and `shift` modes; the grade's `func` SDC in `constraints/1g/` |
 | `flow/` | flow stages, settings by stage (the grade's in `settings_1g.mk`, the derivative's in `settings_compact.mk`), stack reduction, hand-off views |
 | `handoff/` | committed hand-off views of release 1.1: LEF, Liberty of each mode at SS and FF, SDC of each mode, pin order, base-layer and layer digests; those of release 1.2 in `handoff/eco1/` with its layer digest, those of the grade in `handoff/1g/` with its layer digest, those of the derivative in `handoff/compact/` |
