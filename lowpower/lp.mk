@@ -72,6 +72,17 @@ lp-own-checks: $(LP_STAMP)
 	@$(LP_MAKE) own-checks $(LP_CHECK_VARS)
 
 # ==============================================================================
+# Layer digest of release 1.5
+# ==============================================================================
+
+# Written from the GDS of release 1.5's sign-off in run R29, and compared with
+# every rebuild of that layout, as the layers of 1.1 to 1.4 are
+LP_GDS          = $(LP_DIR)/13_final.gds
+LP_LAYER_DIGEST = handoff/lp/$(DESIGN)_layers.digest
+
+$(eval $(call layer_digest_targets,lp,LP_MAKE,$(LP_GDS),$(LP_LAYER_DIGEST),$(LP_STAMP)))
+
+# ==============================================================================
 # Sign-off of release 1.5
 # ==============================================================================
 
@@ -79,6 +90,7 @@ lp-own-checks: $(LP_STAMP)
 # verdicts are on record; the target then fails on the own checks
 lp-signoff: $(LP_STAMP)
 	@$(LP_MAKE) layout handoff equiv-final power-sources-check
+	@$(MAKE) --no-print-directory lp-check-layer-digest
 	@status=0; $(MAKE) --no-print-directory lp-own-checks || status=$$?; \
 	signoff run $(LP_CONFIG) --out $(LP_DIR)/signoff/price_index_lp || exit $$?; \
 	if [ $$status -ne 0 ]; then echo "lp: own checks FAIL"; exit $$status; fi
