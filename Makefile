@@ -28,6 +28,7 @@ include eco/eco1.mk
 include grade/1g.mk
 include derivative/compact.mk
 include lowpower/lp.mk
+include lowpower/1g_lp.mk
 include tests/read_data/read_data.mk
 include tests/gating/gating.mk
 
@@ -49,6 +50,8 @@ help:
 	@echo "make compact-TARGET   any flow or check target above with the derivative's settings"
 	@echo "make lp-signoff    gated SRAM clocks (release 1.5) to GDS, its own scripts and its sign-off"
 	@echo "make lp-TARGET     any flow or check target above with release 1.5's settings"
+	@echo "make 1g-lp-signoff the 1 GHz grade with gated SRAM clocks (release 1.6) to GDS, its own scripts and its sign-off"
+	@echo "make 1g-lp-TARGET  any flow or check target above with release 1.6's settings"
 	@echo "make drc-windows DRC_WINDOWS_SEEDS='1 2 ...'  seeded sign-off DRC runs and the windows they read"
 	@echo "make model      Murphi models (outside CI)"
 
@@ -65,8 +68,8 @@ signoff-function:
 # Every stage to GDS, the hand-off views, the final proof and the project's own
 # scripts, then the whole sign-off run of release 1.1, and the same for the
 # release 1.2 ECO on that layout, for the 1 GHz grade, for the narrow
-# derivative and for the release with gated SRAM clocks. Each run's verdict
-# is its last line.
+# derivative, for the release with gated SRAM clocks and for the 1 GHz grade
+# with gated SRAM clocks. Each run's verdict is its last line.
 signoff: layout handoff equiv-final power-sources-check
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/price_index
@@ -74,6 +77,7 @@ signoff: layout handoff equiv-final power-sources-check
 	$(MAKE) --no-print-directory 1g-signoff
 	$(MAKE) --no-print-directory compact-signoff
 	$(MAKE) --no-print-directory lp-signoff
+	$(MAKE) --no-print-directory 1g-lp-signoff
 
 # The same, recording the main figures into runs/signoff.csv
 signoff-record: layout handoff equiv-final
@@ -91,7 +95,9 @@ CI_STEPS = cases-check signoff-function eco1-function place check-floorplan powe
            compact-place compact-check-floorplan compact-check-floorplan-wrong-die compact-power-sources-check \
            compact-equiv compact-signoff-early \
            lp-function read-data-eco1 read-data-lp read-data-bad gating-lp gating-bad lp-place lp-check-floorplan lp-power-sources-check \
-           lp-equiv lp-signoff-early
+           lp-equiv lp-signoff-early \
+           1g-lp-function read-data-1g-lp gating-1g-lp 1g-lp-place 1g-lp-check-floorplan 1g-lp-power-sources-check \
+           1g-lp-equiv 1g-lp-signoff-early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

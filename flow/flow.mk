@@ -308,6 +308,22 @@ $(REPORT_DIR)/congestion.txt: $(FLOW_DIR)/6_place.odb flow/congestion.tcl $(COMM
 	@$(call ROUTER,flow/congestion.tcl,$(LOG_DIR)/congestion.log) > /dev/null || { tail -20 $(LOG_DIR)/congestion.log; exit 1; }
 
 # ==============================================================================
+# Gate enables
+# ==============================================================================
+
+# Setup at SS of each SRAM clock gate's enable and of the grade's budgeted
+# groups, on the placed database with an estimate of the gates' delay at the
+# macros' clock pins, or on a later one with propagated clocks
+export ENABLE_PATHS_STAGE ?= 6_place
+export CLOCK_EST_SLEW     ?= 40
+
+.PHONY: enable-paths
+enable-paths: $(FLOW_DIR)/$(ENABLE_PATHS_STAGE).odb flow/enable_paths.tcl
+	@$(call ROUTER,flow/enable_paths.tcl,$(LOG_DIR)/enable_paths_$(ENABLE_PATHS_STAGE).log) > /dev/null \
+	  || { tail -20 $(LOG_DIR)/enable_paths_$(ENABLE_PATHS_STAGE).log; exit 1; }
+	@cat $(REPORT_DIR)/enable_paths_$(ENABLE_PATHS_STAGE).txt
+
+# ==============================================================================
 # Picture and floorplan check
 # ==============================================================================
 

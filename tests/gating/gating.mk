@@ -6,7 +6,7 @@
 
 include tools/gating_sim.mk
 
-.PHONY: gating-lp gating-bad
+.PHONY: gating-lp gating-1g-lp gating-bad
 
 GATING_DIR    := build/gating
 GATING_TOP    := gating_tb
@@ -34,10 +34,15 @@ define gating_files
 	  > $(GATING_DIR)/$(1)/files.f
 endef
 
+# The sign-off entry and design file whose runs are taken: release 1.5's, or
+# the release whose target sets them
+GATING_CONFIG = $(LP_CONFIG)
+GATING_DESIGN = lowpower/lp/design.json
+
 # $(call gating_runs,NAME,OPTIONS[,two-state])
 gating_runs = $(GATING_RUNNER) \
               --simulator "$(call GATING_SIM,$(GATING_DIR)/$(1)/files.f,$(GATING_TOP),$(GATING_DIR)/$(1)/cache,$(3))" \
-              --config $(LP_CONFIG) --top $(GATING_TOP) --design lowpower/lp/design.json \
+              --config $(GATING_CONFIG) --top $(GATING_TOP) --design $(GATING_DESIGN) \
               --record-phase $(GATING_RECORD_PHASE) --out $(GATING_DIR)/$(1)/runs \
               $(if $(GATING_RUNS),--runs $(GATING_RUNS)) $(2)
 
@@ -48,6 +53,16 @@ gating_runs = $(GATING_RUNNER) \
 gating-lp: $(LP_STAMP)
 	$(call gating_files,lp,$(LP_SRC))
 	@$(call gating_runs,lp)
+
+# ==============================================================================
+# Release 1.6
+# ==============================================================================
+
+gating-1g-lp: GATING_CONFIG = $(LP1G_CONFIG)
+gating-1g-lp: GATING_DESIGN = $(LP1G_DESIGN)
+gating-1g-lp: $(LP1G_STAMP)
+	$(call gating_files,1g_lp,$(LP1G_SRC))
+	@$(call gating_runs,1g_lp)
 
 # ==============================================================================
 # Bad inputs

@@ -6,7 +6,7 @@
 
 include tools/read_data_sim.mk
 
-.PHONY: read-data-eco1 read-data-lp read-data-bad
+.PHONY: read-data-eco1 read-data-lp read-data-1g-lp read-data-bad
 
 READ_DATA_DIR    := build/read_data
 READ_DATA_FILES  := tests/read_data/fakeram_array.sv tests/read_data/read_data_check.sv tests/models/lvt_cells.sv
@@ -47,6 +47,10 @@ read-data-eco1: $(ECO1_STAMP)
 read-data-lp: $(LP_STAMP)
 	$(call read_data_files,lp,$(LP_SRC))
 	@$(call read_data_runs,lp,lowpower/lp/design.json,$(LP_SRC)/tests/cases)
+
+read-data-1g-lp: $(LP1G_STAMP)
+	$(call read_data_files,1g_lp,$(LP1G_SRC))
+	@$(call read_data_runs,1g_lp,$(LP1G_DESIGN),$(LP1G_SRC)/tests/cases)
 
 # ==============================================================================
 # Bad input: the root bitmap taken again one cycle late
