@@ -28,6 +28,12 @@ ROUTER = laypnr -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1)
 # does, source this file (the 1 GHz grade's timing models)
 ROUTER_ONE_BY_ONE = tools/timing_one_by_one.tcl
 
+# Setup repair after the first global route in steps that change a few cells
+# at a time: without it the router sizes all cells together for slack and
+# area, also on paths that meet their margin (4,421 cells on release 1.6's
+# trial, whose setup met the margin before the repair)
+ROUTER_FEW_CELLS = -few_cells
+
 # Pictures and Python scripts run in OpenROAD, which the router's databases
 # reach only as DEF.
 # $(call LAYOUT_PYTHON,SCRIPT,LOG)
