@@ -151,6 +151,58 @@ proc place_macro_clock_gates {} {
 }
 
 # ==============================================================================
+# Placement padding
+# ==============================================================================
+
+# Pads every standard cell, other than a flip-flop or latch, that a register
+# or macro named by one of the patterns drives, by the given sites on each
+# side; returns how many were padded (none for an empty list)
+proc pad_fanout_cells {patterns sites} {
+    if {![llength $patterns]} { return 0 }
+    set block [ord::get_db_block]
+    set registers 0
+    set loads {}
+    foreach inst [$block getInsts] {
+        set named 0
+        foreach pattern $patterns { if {[string match $pattern [$inst getName]]} { set named 1 } }
+        if {!$named} continue
+        if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} continue
+        incr registers
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set cell [$load getInst]
+                if {[$load isOutputSignal] || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} continue
+                dict set loads [$cell getName] 1
+            }
+        }
+    }
+    if {!$registers} { error "no register or macro matches $patterns" }
+    # Further levels of the fan-out, as the settings ask
+    set level $loads
+    for {set depth 1} {$depth < $::env(PLACE_PAD_DEPTH)} {incr depth} {
+        set next {}
+        foreach name [dict keys $level] {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    set cell [$load getInst]
+                    if {[$load isOutputSignal] || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} continue
+                    if {[dict exists $loads [$cell getName]]} continue
+                    dict set loads [$cell getName] 1
+                    dict set next [$cell getName] 1
+                }
+            }
+        }
+        set level $next
+    }
+    set cells [dict keys $loads]
+    if {![llength $cells]} { error "the registers and macros of $patterns drive no cell to pad" }
+    set_placement_padding -instances [get_cells $cells] -left $sites -right $sites
+    return [llength $cells]
+}
+
+# ==============================================================================
 # Checks on the database
 # ==============================================================================
 

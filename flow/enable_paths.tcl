@@ -76,13 +76,13 @@ proc worst_path {to} {
 
 # Each gate's enable
 puts $out ""
-puts $out [format "%-44s %9s %9s  %s" "gate enable (ENA)" "slack_ps" "arrive_ps" "startpoint"]
+puts $out [format "%-44s %9s %9s %9s  %s" "gate enable (ENA)" "slack_ps" "arrive_ps" "budget_ps" "startpoint"]
 set worst ""
 foreach pair $gates {
     lassign $pair gate macro
     set path [worst_path [get_pins $gate/ENA]]
     set slack [get_property $path slack]
-    puts $out [format "%-44s %9.1f %9.1f  %s" $gate $slack [get_property $path arrival] \
+    puts $out [format "%-44s %9.1f %9.1f %9.1f  %s" $gate $slack [get_property $path arrival] [get_property $path required] \
                    [get_full_name [get_property $path startpoint]]]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
 }
@@ -96,11 +96,11 @@ set groups {
     "MB read into prefix_q"            {u_descender.prefix_q*}
 }
 puts $out ""
-puts $out [format "%-44s %9s %9s  %s" "group" "slack_ps" "arrive_ps" "startpoint, endpoint"]
+puts $out [format "%-44s %9s %9s %9s  %s" "group" "slack_ps" "arrive_ps" "budget_ps" "startpoint, endpoint"]
 foreach {name pattern} $groups {
     set pins [get_pins -of_objects [get_cells $pattern] -filter "direction == input && name == D"]
     set path [worst_path $pins]
-    puts $out [format "%-44s %9.1f %9.1f  %s, %s" $name [get_property $path slack] [get_property $path arrival] \
+    puts $out [format "%-44s %9.1f %9.1f %9.1f  %s, %s" $name [get_property $path slack] [get_property $path arrival] [get_property $path required] \
                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 

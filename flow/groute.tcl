@@ -38,7 +38,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(GROUTE_SETUP_REPAIR)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -20,7 +20,16 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Global placement
 # ==============================================================================
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# Cells that the registers of PLACE_PAD_FANOUT_OF drive get PLACE_PAD_SITES of
+# padding on each side, where the settings name such registers: their input
+# pins then share a gcell with fewer others
+set padded [pad_fanout_cells $::env(PLACE_PAD_FANOUT_OF) $::env(PLACE_PAD_SITES)]
+if {$padded} { puts "place: $padded cells driven by $::env(PLACE_PAD_FANOUT_OF) padded by $::env(PLACE_PAD_SITES) sites" }
+
+# Routability-driven placement, where the settings ask for it, inflates the
+# cells of tiles that a trial route finds crowded
+set routability [expr {$::env(PLACE_ROUTABILITY) ? {-routability_driven} : {}}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # A gate in front of a macro's clock pin (release 1.5) is put at the pin, so
 # that its 25 fF branch stays short; the legalization below sets it beside it

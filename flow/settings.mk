@@ -152,6 +152,9 @@ export ROUTE_LAYER_ADJUSTMENTS = M2-M5:0.25 M6-M7:0.10
 export GROUTE_ITERATIONS       = 100
 # A full route after repair where the incremental one leaves overflow
 export GROUTE_REROUTE          = 0
+# Options of the setup repair after the first global route, from tools.mk
+# (none for the releases that routed without them)
+export GROUTE_SETUP_REPAIR     =
 
 # ==============================================================================
 # Placement
@@ -162,6 +165,14 @@ export GROUTE_REROUTE          = 0
 # that logic along the channels, so the crossings spread too.
 export PLACE_DENSITY    = 0.50
 export PLACE_SEED       = 1
+# Routability-driven global placement: off for the releases that routed
+# without it
+export PLACE_ROUTABILITY = 0
+# Padding of the cells that the named registers and macros drive (name
+# patterns, none when empty), in sites on each side
+export PLACE_PAD_FANOUT_OF =
+export PLACE_PAD_SITES     = 1
+export PLACE_PAD_DEPTH     = 1
 
 # ==============================================================================
 # Spare cells

@@ -37,13 +37,38 @@ export PG_MACRO_POWER    = fakeram7_128x64:0.00523 fakeram7_256x32:0.00585 faker
                            fakeram_256x128:0.00729 fakeram7_256x256:0.00910
 
 # ==============================================================================
-# Global route
+# Placement and global route
 # ==============================================================================
 
-# No gcell edge over the reserve is allowed: the grade's allowance is not
-# carried over. The repaired netlist is routed again in full, as in 1.5.
-export GROUTE_OVERFLOW_ALLOWED = 0
+# No gcell edge over the reserve is allowed: the grade's allowance of four is
+# not carried over. Attempts, each on the cause that the last global route's
+# markers showed (first, incremental and full route; specification, section
+# 6.11):
+# 1. The repaired netlist routed again in full, as in 1.5: 1, 2 and 3 edges,
+#    in channel mid2:leaf1 at (129 to 133, 95 to 96 um). Every net on them
+#    is an anchor register's output into the anchor select's first cells,
+#    which gather the 64 anchors of a bit from up to 30 um away.
+# 2. Those first cells padded by one site a side: 2, 2 and 1 edges, the last
+#    at MP1's pin edge, where MP2's and MP3's read data arrive from across
+#    the MP column (every read-data load of the four banks stands in channel
+#    root:mid1).
+# 3. The cells that the MP banks drive padded as well: 1, 1 and 1 edge, in
+#    the anchor area again, among the select's second cells.
+# 4. Two levels of the anchors' and banks' fan-out padded: the first route
+#    met its capacity, and the repair after it then left 2 and 1 edges. That
+#    repair resized 4,421 cells although setup met its margin before it.
+# 5. The same padding with that repair in few-cell steps (ROUTER_FEW_CELLS):
+#    no edge over at the first route nor after the repair.
+# Synthesis pairs MP0's with MP3's and MP1's with MP2's read data in every
+# select cell, so no cell holds MP2's and MP3's select alone to be placed by
+# their pins. Routability-driven placement (12 edges), two sites of padding
+# (6), three levels (4) and the few-cell repair with one level (2) read worse.
 export GROUTE_REROUTE          = 1
+export PLACE_PAD_FANOUT_OF     = u_ingress.g_anchor* g_mp*
+export PLACE_PAD_SITES         = 1
+export PLACE_PAD_DEPTH         = 2
+export GROUTE_SETUP_REPAIR     = $(ROUTER_FEW_CELLS)
+export GROUTE_OVERFLOW_ALLOWED = 0
 
 # ==============================================================================
 # Hand-off views
