@@ -1,25 +1,39 @@
 # ------------------------------------------------------------------------------
 # enable_paths.tcl
-# Setup slack at SS of each SRAM clock gate's enable and of the grade's
-# budgeted groups, on a placed or later database
+# Setup at SS of each SRAM clock gate's enable and of the grade's budgeted
+# groups, on a placed or later database, and hold at FF on the final one
 # ------------------------------------------------------------------------------
-# Run by make enable-paths (ENABLE_PATHS_STAGE, 6_place by default). A gate
-# checks its enable at its own clock pin, which the tree balances with the
-# registers, while its macro is clocked behind it. On the placed database the
-# clock is ideal, so the estimate gives each macro's clock pin the gate's
-# delay at SS: the gate's own arc with the clock slew of CLOCK_EST_SLEW into its
-# placed load, late with the SDC's 5% derate and early with its -5%. From the
-# clock tree on, clocks are propagated. Uncertainty and OCV come from the SDC.
+# Run by make enable-paths (ENABLE_PATHS_STAGE, 6_place by default): slack,
+# arrival and the required time that is the path's budget. A gate checks its
+# enable at its own clock pin, which the tree balances with the registers,
+# while its macro is clocked behind it. On the placed database the clock is
+# ideal, so the estimate gives each macro's clock pin the gate's delay at SS:
+# the gate's own arc with the clock slew of CLOCK_EST_SLEW into its placed
+# load, late with the SDC's 5% derate and early with its -5%. From the clock
+# tree on, clocks are propagated. On 13_final the extracted parasitics of each
+# corner are read, and the report adds hold at FF at each gate's enable and at
+# each macro's inputs. Uncertainty and OCV come from the SDC.
 
 source flow/common.tcl
 
 set stage  $::env(ENABLE_PATHS_STAGE)
 set report $report_dir/enable_paths_$stage.txt
 
-read_kit_libraries
-load_stage $stage
-read_constraints $::env(FUNC_SDC)
-source $::env(SET_RC)
+set final [string equal $stage 13_final]
+if {$final} {
+    read_kit_corners
+    load_stage $stage
+    set ::clock_tree_built 1
+    read_constraints $::env(FUNC_SDC)
+    foreach corner {ss ff} { read_spef -corner $corner $flow_dir/13_final.spef }
+    set setup_corner {-corner ss}
+} else {
+    read_kit_libraries
+    load_stage $stage
+    read_constraints $::env(FUNC_SDC)
+    source $::env(SET_RC)
+    set setup_corner {}
+}
 
 set block [ord::get_db_block]
 set gates {}
@@ -37,6 +51,9 @@ if {$placed} {
     estimate_parasitics -placement
     set_clock_transition $::env(CLOCK_EST_SLEW) [get_clocks clk]
     set clocks "ideal; each macro's clock pin $::env(CLOCK_EST_SLEW) ps of clock slew into its gate, and the gate's delay"
+} elseif {$final} {
+    set_propagated_clock [all_clocks]
+    set clocks "propagated, extracted parasitics"
 } else {
     estimate_parasitics -placement
     set_propagated_clock [all_clocks]
@@ -68,8 +85,9 @@ if {$placed} {
     }
 }
 
-proc worst_path {to} {
-    set paths [find_timing_paths -to $to -path_delay max -group_path_count 1]
+proc worst_path {to {delay max}} {
+    set corner [expr {$delay eq "max" ? $::setup_corner : ($::final ? {-corner ff} : {})}]
+    set paths [find_timing_paths -to $to -path_delay $delay -group_path_count 1 {*}$corner]
     if {![llength $paths]} { error "no path to [get_full_name [lindex $to 0]]" }
     return [lindex $paths 0]
 }
@@ -105,8 +123,34 @@ foreach {name pattern} $groups {
 }
 
 # The worst setup of the whole block, for the same clocks
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 {*}$setup_corner] 0]
 puts $out ""
 puts $out [format "worst setup %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+
+# Hold at FF on the final layout: each gate's enable, and each macro's inputs
+# other than its clock
+if {$final} {
+    puts $out ""
+    puts $out [format "%-44s %9s  %s" "hold at FF" "slack_ps" "pin"]
+    set worst_gate ""
+    foreach pair $gates {
+        lassign $pair gate macro
+        set path [worst_path [get_pins $gate/ENA] min]
+        set slack [get_property $path slack]
+        puts $out [format "%-44s %9.1f  %s" "$gate enable" $slack ENA]
+        if {$worst_gate eq "" || $slack < $worst_gate} { set worst_gate $slack }
+    }
+    set worst_macro ""
+    foreach pair $gates {
+        lassign $pair gate macro
+        set pins [get_pins -of_objects [get_cells $macro] -filter "direction == input && name != clk"]
+        set path [worst_path $pins min]
+        set slack [get_property $path slack]
+        regsub {^.*/} [get_full_name [get_property $path endpoint]] {} pin
+        puts $out [format "%-44s %9.1f  %s" "$macro inputs" $slack $pin]
+        if {$worst_macro eq "" || $slack < $worst_macro} { set worst_macro $slack }
+    }
+    puts $out [format "worst hold at FF: gate enables %.1f ps, macro inputs %.1f ps" $worst_gate $worst_macro]
+}
 close $out
 puts "enable paths: $report"
