@@ -352,7 +352,59 @@ baseline of 144.65 mW and its three parts, 2.167 mW of clock a macro, about
 release 1.5, which add only the ``power_mw`` goal to the block's and keep the
 die of release 1.1 as the outline goal.
 
-8 Recomputed figures
+8 Review of the 1 GHz grade with gated SRAM clocks (release 1.6)
+================================================================
+
+Release 1.6 (specification, section 6.11) brings release 1.5's gated SRAM
+clocks and one-bank record read to the 1 GHz grade, so its plan went through
+the same review, on the requirements, the whole plan, the locked limits of the
+grade and of release 1.5, and the run records of both, against the budgets at
+1000 ps. The findings are in the table below. No requirement was eased.
+
+.. table:: Findings on the 1 GHz grade with gated SRAM clocks
+
+   =====  ==========  =========================================  ===========================================  ========================================
+   Id     Severity    Failing case                               Fix                                          Covered by
+   =====  ==========  =========================================  ===========================================  ========================================
+   GL-1   serious     Both forms of the record gates' enable     All 24 enables and the grade's groups        ``make 1g-lp-enable-paths`` on the
+                      were estimated below zero at 1000 ps: a    timed on the placed trial at SS with the     placed trial of both forms, run R32
+                      gate checks its enable at its own clock    gates' delay at the macros' clock pins, for  (one-bank REC1 +124.4 ps, sixteen-bank
+                      pin, one gate delay before the macro       both forms, before the form was chosen;      +171.5 ps at the least); sign-off slack
+                      whose read launches the one-bank form's    the one-bank form met with no lever, so the  and the final layout's enable report,
+                      enable, and release 1.3 closed these       registered record enable of the              run R32
+                      paths at ``ce_in``. The plan had           sixteen-bank form was not needed
+                      budgeted only the one-bank form and        (specification, section 6.11).
+                      called the other a safe fallback.
+   GL-2   serious     A record gate enabled by the descender's   The lever was dropped from the plan; the     the gated clock bench (``make
+                      read alone passes no edge in the walker's  gate's enable stays the macro's ``ce_in``,   gating-1g-lp``, and sign-off's extra
+                      record write in cycle 9, so an insert      which holds the write.                       bench) and the locked testbench on the
+                      writes nothing and the same update's                                                    release's copy, run R32
+                      read returns the old word; with the
+                      write ORed in it saves nothing.
+   GL-3   serious     The plan asked for no gcell edge over the  The named levers were tried in order, each   global-route report of each pass, run
+                      reserve without a lever: the grade's       on the cause that the last route's markers   R32 (1, 2 and 3 edges on the first pass;
+                      first passes on release 1.1's grid had     showed: the full route after repair, then    0 and 0 with the final settings)
+                      left one to three edges, and the full      padding of the anchor select's and the MP
+                      route after repair was set only for        read data's cells, since synthesis pairs
+                      release 1.5.                               MP0 with MP3 and MP1 with MP2 and leaves no
+                                                                 MP2/MP3 select to place, and the setup
+                                                                 repair after the first route in few-cell
+                                                                 steps.
+   GL-4   minor       The grade's settings count 2.9 mW of       The release's settings count the gated       the flow's drop report (VDD 17.3 mV,
+                      ungated Liberty power a macro in the       macro power: the 1 GHz SRAM estimate plus    VSS 15.5 mV) and sign-off's ir check on
+                      flow's drop estimate, which read 22.2 mV   release 1.5's Liberty power of each macro    the first routed pass (15.7 and
+                      on release 1.1's grid and would stop the   type scaled by 1000/805.66.                  14.6 mV), run R32
+                      flow there.
+   =====  ==========  =========================================  ===========================================  ========================================
+
+The review also worked through, and found to hold: the port budgets, the
+insertion delay, hold at the macro inputs and the spare reach at 1000 ps; the
+power estimate of 125.0 mW with the one-bank read and 134.9 mW with the gates
+alone against the goal of 140 mW; the scaling of the drop with the load; and
+the locked limits of release 1.6, which add only the ``power_mw`` goal to the
+grade's and keep the die of release 1.1 as the outline goal.
+
+9 Recomputed figures
 ====================
 
 The reviewers also recomputed the following figures and found that they hold:

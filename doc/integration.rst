@@ -521,3 +521,68 @@ the SRAMs are held idle as in release 1.2, so scan and the spare cells follow
 sections 7 and 8. The scan shift check passed on all 8 chains, and the
 farthest logic cell lies 28.5 um from a spare cluster.
 
+13 The 1 GHz grade with gated SRAM clocks (release 1.6)
+=======================================================
+
+Release 1.6 is a drop-in for release 1.3, the 1 GHz grade. It has the same
+function, removal flag included, 20-cycle latency (20.0 ns), throughput,
+ports, pins, pin order, outline, supply pins, feed points, clocks, modes, test
+pins and port budgets at 1000 ps (450 ps ``upd_*``, 500 ps ``tob_*``), and
+reads the grade's SDC unchanged. Inside, as in release 1.5, a clock gate in
+front of each SRAM macro passes the clock only in the cycles in which the
+macro is accessed, and the descender reads one record bank a frame instead of
+sixteen. Its level is ``price_index_1g_lp``, and the figures of this section
+come from run R32.
+
+What the chip sees of the change is power and drop. The table below compares
+them with release 1.3. Both rest on the SRAMs' estimated power at 1 GHz
+(103.2 mW, the same in both releases) and their Liberty power, and are
+estimates.
+
+.. table:: Power and drop of release 1.6 against release 1.3
+
+   ==============================  ==================  ==================
+   Figure                          Release 1.3 (R23)   Release 1.6 (R32)
+   ==============================  ==================  ==================
+   power on the workload           179.0 mW            123.8 mW
+   SRAMs' Liberty power            69.3 mW             14.6 mW
+   logic and clock tree            6.5 mW              6.1 mW
+   static drop, VDD                20.1 mV (2.88%)     15.7 mV (2.24%)
+   static drop, VSS                18.5 mV (2.65%)     14.5 mV (2.08%)
+   ==============================  ==================  ==================
+
+The chip's four engines thus draw about 221 mW less in all at 1 GHz. The
+release keeps release 1.1's power grid (the grade's denser M5 straps over the
+macros are not needed), and its drop is back under the 20 mV a rail that
+release 1.3 missed on VDD by 0.1 mV.
+
+The timing seen at the ports is that of section 10. The clock tree is built
+anew for the new netlist, so the chip balances it by the clock tree arcs of the
+release's Liberty models, as for every release. The table below gives the
+figures that the chip's timing sees.
+
+.. table:: Timing figures of release 1.6 (run R32)
+
+   ==============================  ==========================================
+   Figure                          Value
+   ==============================  ==========================================
+   setup slack, func, SS           +39.5 ps
+   hold slack, FF                  +12.7 ps (release 1.3: +10.3 ps)
+   clock insertion, skew (SS)      313.2 ps, 36.7 ps (project's clock check)
+   skew at the port registers      17.9 ps (SS), 9.7 ps (FF)
+   cells                           17,645 synthesized, SLVT 0%
+   ==============================  ==========================================
+
+The release has a separate set of the views of section 1, written from its
+database by ``make 1g-lp-handoff`` into ``build/1g_lp/handoff/`` and committed
+in ``handoff/1g_lp/`` (renewed by ``make 1g-lp-handoff-update``). The sign-off
+configuration ``signoff/price_index_1g_lp.toml`` holds each committed view
+equal to the one it rebuilds. The LEF abstract and the pin order equal those
+of releases 1.1 and 1.3, the SDC of each mode gives the grade's budgets, and
+the project's model check passed on the four Liberty models, whose sessions
+time a gate's inputs one by one as the grade's do (section 10).
+
+During scan shift each gate passes the clock and the SRAMs are held idle, as
+in release 1.5, so scan and the spare cells follow sections 7 and 8. The scan
+shift check passed on all 8 chains, and the farthest logic cell lies 28.5 um
+from a spare cluster.

@@ -1171,6 +1171,232 @@ The measured shares lie under the table's upper ends, since an update at full
 rate does not use every slot. The 24 gates draw 0.07 mW together, against
 0.31 mW for the buffers that they replace.
 
+6.11 The 1 GHz grade with gated SRAM clocks (release 1.6)
+----------------------------------------------------------
+
+Release 1.6 brings the gated SRAM clocks and the one-bank record read of
+release 1.5 (section 6.10) to the 1 GHz grade (section 6.8). It is a drop-in
+for release 1.3: the same function (removal flag included), latency (20
+cycles, 20.0 ns), throughput, ports, pins, pin order, outline, clocks, port
+budgets (450 ps ``upd_*``, 500 ps ``tob_*``) and modes at 1000 ps. Nothing
+changes at the ports (Price-Level Index Engine: Interface, section 1). Its
+level and sign-off configuration are ``price_index_1g_lp``, with the locked
+limits of the grade, 1.1's outline goal and a goal of at most 140.0 mW on
+``power_mw``. Releases 1.1 to 1.5 stay as released and rebuild unchanged, and
+``make signoff`` compares the rebuilt release 1.5 with its committed layer
+digest as it compares 1.1 to 1.4.
+
+The sources are a copy of release 1.5's (``build/1g_lp/src``: the copy of
+release 1.2 with 1.5's two patches). 1 GHz timing called for no RTL change
+(the trial below), so the release has no patch of its own, and the frame
+schedule (section 4.1, the record read in cycle 12), the hazard tables and the
+pipeline model are those of release 1.5. The design file sets ``clk`` to
+1.0 ns. The settings are the grade's (``flow/settings_1g.mk``) with
+``flow/settings_1g_lp.mk`` over them, and the SDC is the grade's.
+
+**Power estimate.** The table below follows the plan's estimate. The SRAM
+estimate is that of the grade's limits (103.2 mW), and the gated macros'
+Liberty power is release 1.5's, scaled by 1000/805.66: 12.39 mW with the
+one-bank read (run R29) and 20.35 mW with the gates alone (run R27). Logic and
+clock tree are taken as in release 1.3.
+
+.. table:: Power estimate at 1 GHz (mW)
+
+   ================================  ===========  ===========  ==============
+   Figure                            Release 1.3  Gates alone  Gates and one-
+                                     (R23)        (estimate)   bank read
+                                                               (estimate)
+   ================================  ===========  ===========  ==============
+   SRAM estimate added by sign-off   103.16       103.16       103.16
+   macros' Liberty power             69.35        25.26        15.38
+   logic and clock tree              6.50         6.50         6.50
+   block                             179.00       134.92       125.04
+   ================================  ===========  ===========  ==============
+
+Both forms meet the goal of at most 140.0 mW; the one-bank read is wanted
+for its 10 mW, and the release would not hang on it.
+
+**Gate.** The gate is release 1.5's ICGx6p67DC_ASAP7_75t_L in each SRAM
+wrapper, its enable the macro's ``ce_in`` and its test pin tied to ``scan_en``.
+Its arcs do not depend on the period, so at 1000 ps its delay and slew into
+the macro's 25 fF ``clk`` pin with 40 ps of input slew are those of section
+6.10:
+
+.. table:: Delay and slew of the gate into a macro clock pin (ps)
+
+   ======  ==================
+   Corner  delay / slew
+   ======  ==================
+   SS      38.7 / 47.8
+   TT      27.0 / 31.3
+   FF      20.1 / 22.7
+   ======  ==================
+
+**Enable budgets.** A gate checks its enable at its own clock pin, which the
+tree balances with the registers, while its macro is clocked behind it. An
+enable that starts at a macro's read data (LB's read into the record gates in
+the one-bank form) therefore launches one gate delay after the registers, where
+release 1.3 closed these paths at the macros' ``ce_in``, one gate delay later
+than a gate's check. ``make 1g-lp-enable-paths`` times every gate's enable and
+the grade's groups of section 6.8 on the placed layout at SS with scan flops,
+gates, OCV and uncertainty, and estimates the propagated clocks: each macro's
+clock pin gets its gate's delay with 40 ps of clock slew into its placed load
+(40.6 ps late and 36.8 ps early with the SDC's derates), and the registers and
+gates arrive together. The budget of a path is its required time at the
+endpoint, so the period less uncertainty, the setup of the gate or register,
+and the capture clock's estimate. The table gives both forms of the record
+read, each synthesized and placed with the release's final settings (run R32);
+the sixteen-bank form is the copy with 1.5's gates alone.
+
+.. table:: Placed timing at SS of the gate enables and the grade's groups (ps)
+
+   ==============================  ===============  ======================  ======================
+   Path                            Budget           One-bank read:          Sixteen-bank read:
+                                                    arrival, slack          arrival, slack
+   ==============================  ===============  ======================  ======================
+   RB gate enable                  865.6            536.5, +329.2           529.5, +336.3
+   RP gate enable                  884.2            581.1, +303.2           694.2, +190.8
+   MB gate enable                  867.8            530.4, +337.4           521.1, +345.6
+   LB gate enable                  865.2            584.0, +281.3           674.0, +191.4
+   MP0 to MP3 gate enables         865.2 to 865.8   495.2 to 596.2,         523.0 to 645.6,
+                                                    +269.5 to +370.4        +224.0 to +342.7
+   REC0 to REC15 gate enables      864.9 to 888.1   640.8 to 741.7,         517.3 to 694.1,
+                                                    +124.4 to +224.9        +171.5 to +352.3
+   decode into ``a_keyed``         940.6            859.6, +81.0            889.1, +51.2
+   record select into              937.2            730.3, +207.0           819.1, +120.0
+   ``hold_record``
+   lowest-free search into         948.5            866.1, +82.4            898.5, +41.1
+   ``lowest_q``
+   MB read into ``prefix_q``       946.2            860.2, +86.0            887.2, +61.1
+   worst setup of the block                         +47.9                   +21.8
+   ==============================  ===============  ======================  ======================
+
+The sixteen-bank form's budgets lie within 4 ps of those given. In the
+one-bank form the worst record enable starts at LB's read data (REC1, +124.4
+ps); in the sixteen-bank form every record enable starts at the phase counter.
+The plan had put both forms at about -11 and -10 ps, scaling release 1.5's
+slacks (RVT synthesis at 1241.2 ps) to the shorter period. The grade's LVT
+synthesis at 1000 ps shortens these paths by more than the period shrinks: on
+the first trial, before the padding of the placement below, the two forms read
++100.8 and +192.5 ps at the gates. The worst setup of the block with the
+estimate is +47.9 ps, 4.8% of the period, before the clock tree is built.
+
+The one-bank form is chosen. Its enables meet their budgets with no lever, so
+neither LVT beyond the grade's plan, nor a placed encode, nor useful skew on
+the record gates is used, and the release does not fall back to the
+sixteen-bank read. That form would have met its enables too, so the registered
+record enable that the plan held for it is not needed. A record gate enabled
+by the descender's read alone is no lever in either form: it would lose the
+walker's record write in cycle 9 (design review, section 8, GL-2).
+
+**Grid and drop.** The gates take most of the macros' clock power off the
+load, so release 1.1's grid is tried first: it leaves the routing its M5
+tracks over the macro columns. The flow's drop estimate counts the gated
+macro power: the grade's 1 GHz SRAM estimate plus release 1.5's Liberty power
+of each macro type on the workload, scaled by 1000/805.66 (MB and the sixteen
+record banks share a type and take their mean). On the final placement it
+reads VDD 17.3 mV and VSS 15.5 mV, under the flow's limit of 19.9 mV, where
+the grade's ungated figures read 22.2 mV on this grid (run R19). Sign-off's
+drop on the first routed pass was VDD 15.7 mV and VSS 14.6 mV (run R32), under
+the 20 mV aim on both rails, so release 1.1's grid is kept and the grade's
+denser M5 over the macros is not used.
+
+**Global route.** The release's global route ends with no gcell edge over the
+reserve; the grade's allowance of four edges is not carried over. The first
+pass, with the full route after repair (``GROUTE_REROUTE``, with the
+stale-marker fix of run R27), left 1, 2 and 3 edges over at the first,
+incremental and full routes, one track each, in channel B (mid2:leaf1) at x
+129 to 133 um, y 95 to 96 um. Every net on those edges is an anchor register's
+output into the first cells of the anchor select, which gather the 64 anchors
+of each bit from up to 30 um away along the channel. The cure went by cause,
+pass by pass:
+
+.. table:: Global-route attempts (gcell edges over the reserve)
+
+   =============================================  =====  ===========  ====  ===========================
+   Placement and repair                           First  Incremental  Full  Where the last edges were
+   =============================================  =====  ===========  ====  ===========================
+   the grade's, full route after repair           1      2            3     anchor select, channel B
+   anchor select's first cells padded, one site   2      2            1     MP1's pin edge
+   and the MP read data's first cells             1      1            1     anchor select, second cells
+   two levels of both padded                      0      2            1     anchor select, channel B
+   two levels, setup repair in few-cell steps     0      0            not   none
+                                                                      run
+   =============================================  =====  ===========  ====  ===========================
+
+Padding gives each of those cells one site of free space on each side, so
+their input pins share a gcell with fewer others. The MP1 pin edge takes MP2's
+and MP3's read data from across the MP column, since every read-data load of
+the four banks stands in channel root:mid1. The plan's lever for it, the
+pointer select of MP2 and MP3 placed by their own pins, has no cells to place:
+synthesis pairs MP0's with MP3's and MP1's with MP2's read data in every
+select cell (135 AO332 and 135 AO221 cells), so those cells were padded in
+its place. With two levels padded the first route met its capacity, and the
+repair after it then broke it: that repair resized 4,421 cells although setup
+met its margin before it (+18.0 ps at SS against 10 ps). In few-cell steps it
+resizes only where a path misses, and the incremental route then met its
+capacity too. Routability-driven placement (12 edges), two sites of padding
+(6) and three levels (4) read worse. The final settings are
+``PLACE_PAD_FANOUT_OF``, ``PLACE_PAD_DEPTH`` and ``GROUTE_SETUP_REPAIR`` in
+the release's settings; releases 1.1 to 1.5 leave them empty.
+
+**Clock tree.** The tree takes the gates' clock inputs as sinks in the macro
+buffers' place, as in release 1.5. On the final layout the own clock check
+reads, at SS, TT and FF in both modes, insertion at most 313.2 ps and skew at
+most 36.7 ps, the SRAM pins included (279.0 to 299.8 ps at SS, within the
+registers' 276.5 to 313.2 ps), and the gated nets' slew at most 39.0 ps at SS.
+
+**Sign-off.** The layout passed the whole sign-off with the locked limits and
+the power goal (run R32). The table gives its figures against release 1.3's
+(run R23, whose layout run R30 rebuilt byte for byte).
+
+.. table:: Figures of release 1.6 against release 1.3
+
+   ==================================  ===============  ===============
+   Figure                              Release 1.3      Release 1.6
+   ==================================  ===============  ===============
+   power on the workload               179.01 mW        123.85 mW
+   macros' Liberty power               69.35 mW         14.61 mW
+   logic and clock tree                6.50 mW          6.08 mW
+   static drop, VDD                    20.1 mV (2.88%)  15.7 mV (2.24%)
+   static drop, VSS                    18.5 mV (2.65%)  14.5 mV (2.08%)
+   setup at SS                         +54.4 ps         +39.5 ps
+   hold at FF                          +10.3 ps         +12.7 ps
+   setup in mode shift, SS             +4.651 ns        +4.645 ns
+   clock insertion, skew (sign-off)    283.1, 36.3 ps   303.6, 30.6 ps
+   gcell edges over at global route    3 (4 allowed)    0 (none allowed)
+   synthesized cells                   17,574           17,645
+   placed cells                        23,601           23,056
+   ==================================  ===============  ===============
+
+Power and drop rest on the SRAMs' estimated power and are estimates. Hold at
+FF at the macro inputs, timed by the router on the final layout with
+extracted parasitics, is +13.6 ps at the least (MP2, ``wd_in[80]``), and at
+the gates' enables +118.3 ps at the least.
+
+**Power record.** The table below gives each group's enabled share on the
+workload (the transitions of its gate's output against those of ``clk`` in
+sign-off's activity) and its Liberty power against release 1.3's, from
+sign-off's instance power reports (``scripts/macro_power.py``, runs R23 and
+R32).
+
+.. table:: Macro power on the workload at 1 GHz (mW)
+
+   =============  ===============  =================  =================
+   Macros         Enabled share    Total, 1.3 (R23)   Total, 1.6 (R32)
+   =============  ===============  =================  =================
+   RB             48.9%            2.851              1.477
+   RP             49.9%            3.032              1.607
+   MB             72.3%            2.879              2.113
+   MP0 to MP3     28.2 to 34.0%    11.821             4.187
+   LB             72.2%            2.849              2.090
+   REC0 to REC15  1.9 to 2.7%      45.916             3.137
+   all 24                          69.348             14.611
+   =============  ===============  =================  =================
+
+The shares equal release 1.5's, since the workload and the schedule are the
+same.
+
 7 Budgets
 =========
 

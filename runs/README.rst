@@ -129,4 +129,10 @@ R29.
         release 1.5, the                                                                     1.5, 388 of 437 of the
         derivative and the grade                                                             derivative, 507 of 532 of
                                                                                              the grade read
+   R32  release 1.6: placed       +39.5 ps     0        +12.7 ps    1, 2 and 3 edges  0      123.85 mW, 17,645 cells,
+        trial of both record                            (FF)        on the first             23,056 placed, VDD 15.7
+        reads, global-route                                         pass, 0 with the         mV; one-bank form chosen
+        attempts, sign-off PASS,                                    final settings
+        own checks PASS, power
+        record
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

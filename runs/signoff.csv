@@ -35,6 +35,24 @@ price_index_1g,setup_slack_ns,0.054369
 price_index_1g,synth_cells,17574
 price_index_1g,timed_endpoints,23596
 price_index_1g,wire_length_um,416703
+price_index_1g_lp,bench_cycles,13890
+price_index_1g_lp,bench_cycles_per_update,4
+price_index_1g_lp,bench_latency_cycles,20
+price_index_1g_lp,bench_window_end_ns,13862
+price_index_1g_lp,bench_window_start_ns,1862
+price_index_1g_lp,cell_area_um2,3511.99
+price_index_1g_lp,core_area_um2,46727
+price_index_1g_lp,die_area_um2,48653.5
+price_index_1g_lp,excepted_endpoints,0
+price_index_1g_lp,exceptions,4
+price_index_1g_lp,hold_slack_ns,0.012669
+price_index_1g_lp,latency_spread_cycles,0
+price_index_1g_lp,period_ns,1
+price_index_1g_lp,power_mw,123.849
+price_index_1g_lp,setup_slack_ns,0.03954
+price_index_1g_lp,synth_cells,17645
+price_index_1g_lp,timed_endpoints,21015
+price_index_1g_lp,wire_length_um,404039
 price_index_compact,bench_cycles,13890
 price_index_compact,bench_cycles_per_update,4
 price_index_compact,bench_latency_cycles,20

@@ -14,7 +14,8 @@ at 805.66 MHz, laid out anew for a slot 230 um wide: a die of 229.986 x 180.090
 um (41,418 um2), 85% of the area of release 1.1. Release 1.5 is a drop-in for
 release 1.2 that gates each SRAM macro's clock with its own enable and reads
 one record bank a frame instead of sixteen: 100.2 mW on the workload against
-144.7 mW.
+144.7 mW. Release 1.6 brings both changes to the 1 GHz grade as a drop-in for
+release 1.3: 123.8 mW on the workload against 179.0 mW.
 
 ![routed layout of release 1.2, M4 wiring over the SRAM macros](runs/layout.png)
 
@@ -34,35 +35,37 @@ from a clean checkout of commit a8c57b3, which built the derivative after the
 three releases above), and equal those of run R24. The figures of release 1.5
 (gated SRAM clocks) come from run R30 (`make signoff` from a clean checkout of
 commit 3b715e0, which built it after the four releases above), and equal
-those of run R29. Figures that rest on the SRAMs' typical-only timing view or
+those of run R29. The figures of release 1.6 (the 1 GHz grade with gated SRAM
+clocks) come from run R32, its sign-off in the main checkout with the flow of
+commit 7df4566; a run of `make signoff` from a clean checkout is to follow. Figures that rest on the SRAMs' typical-only timing view or
 on their estimated power are estimates.
 
-| Target | Limit, 805.66 MHz | Measured, 805.66 MHz | Limit, 1 GHz | Measured, 1 GHz | Limit, derivative | Measured, derivative | Limit, gated SRAM clocks | Measured, gated SRAM clocks | Source |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Power on the workload | none | 144.7 mW on 1.1 (run R14, estimate) | none | 179.0 mW (estimate) | none | 144.5 mW (estimate) | at most 120.0 mW | 100.2 mW (estimate), 31% under 1.2's 144.7 mW | sign-off power |
-| Clock | 1241.2 ps | met in func at SS, TT, FF | 1000.0 ps | met in func at SS, TT, FF | 1241.2 ps | met in func at SS, TT, FF | 1241.2 ps | met in func at SS, TT, FF | sign-off slack |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +80.5 ps (func), +4.63 ns (shift) | slack >= 0 | +54.4 ps (func), +4.651 ns (shift) | slack >= 0 | +72.3 ps (func), +4.586 ns (shift) | slack >= 0 | +82.1 ps (func), +4.779 ns (shift) | sign-off slack |
-| Hold at SS and FF | slack >= 0 | +43.4 ps at SS, +13.1 ps at FF | slack >= 0 | +33.1 ps at SS, +10.3 ps at FF | slack >= 0 | +37.5 ps at SS, +12.7 ps at FF | slack >= 0 | +34.2 ps at SS, +16.1 ps at FF | sign-off slack |
-| Uncertainty, setup and hold | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | sign-off sdc |
-| Port budgets | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 450 ps, `tob_*` 500 ps | as constrained | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | sign-off sdc |
-| Timing exceptions | each with a reason | 4, the case analyses of the test pins | each with a reason | the same 4 | each with a reason | the same 4 | each with a reason | the same 4 | sign-off exceptions |
-| Clock insertion delay | at most 350 ps | 288.3 ps func, 287.3 ps shift (SS) | at most 350 ps | 296.2 ps func, 297.2 ps shift (SS) | at most 350 ps | 307.7 ps func, 302.2 ps shift (SS) | at most 350 ps | 297.6 ps func, 294.6 ps shift (SS), SRAM pins included | own clock script |
-| Clock skew | at most 80 ps | 34.9 ps (SS) | at most 80 ps | 37.1 ps (SS) | at most 80 ps | 40.4 ps (SS) | at most 80 ps | 38.1 ps (SS); SRAM clock pins' slew 39.2 ps (SS), 26.1 ps (TT) | own clock script |
-| Port registers' clock arrival | within 5% of the period of the mean | 8.5 ps (SS), 10.2 ps (FF) | the same | 15.1 ps (SS), 17.5 ps (FF) | the same | 19.2 ps (SS), 12.0 ps (FF) | the same | 13.4 ps (SS), 11.9 ps (FF) | sign-off clocks |
-| SLVT cells | at most 25% | 0% | at most 25% | 0% | at most 25% | 0% | at most 25% | 0% | own utilization script |
-| Update-to-output latency | fixed, at most 24 cycles | 20 cycles (24.8 ns) | the same | 20 cycles (20.0 ns) | the same | 20 cycles (24.8 ns) | the same | 20 cycles (24.8 ns) | bench |
-| Throughput | one update per 4 cycles | 4.0 cycles per update | the same | 4.0 cycles per update | the same | 4.0 cycles per update | the same | 4.0 cycles per update | bench, workload run |
-| Static IR drop | at most 3% a rail | VDD 2.61%, VSS 2.33% (estimate) | at most 3%, SRAM power x 1000/805.66 | VDD 2.88% (20.1 mV), VSS 2.65% (estimate) | at most 3% a rail | VDD 2.24% (15.7 mV), VSS 2.27% (estimate) | at most 3% a rail | VDD 1.80% (12.6 mV), VSS 1.69% (estimate) | sign-off ir |
-| Feed points | M7, 40 um pitch a rail | 35 a rail, all on a 40 um lattice | the same | the same points | the same | 30 a rail, all on a 40 um lattice | the same | the block's 35 a rail | flow, sign-off ir |
-| Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | none | 0 shapes | none | 0 shapes | none | 0 shapes | own layer and mask checks |
-| Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um, core 265.842 x 175.770 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the slot's, at most 41,421 um2 | die 229.986 x 180.090 um (41,418 um2, 85% of 1.1's), core 225.666 x 175.770 um; ports and pin order of 1.1 | release 1.1's die | the same; ports, pins, pin order and outline equal to 1.1 | sign-off goals, frozen |
-| Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | reported | 51.9% at the floorplan, 53.2% final | reported | 61.1% at the floorplan, 62.5% final | 52% | 51.9% at the floorplan, 53.1% final | flow, own script |
-| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read on 1.1 (run R13), every window of the ECO's nets on 1.2 (run R17) | clean | 0 judged markers, LVS pass, 0 violations; 507 of 532 windows read (runs R20, R22, R26, R31) | clean | 0 judged markers, LVS pass, 0 violations; 388 of 437 windows read (runs R26, R31) | clean | 0 judged markers, LVS pass, 0 violations; 280 of 532 windows read (runs R29, R31) | sign-off drc, lvs, routing |
-| Cells | at most 1.5 x 36,000 | 17,611 synthesized, 23,349 placed | the same | 17,574 synthesized, 23,601 placed | the same | 17,611 synthesized, 23,029 placed | the same | 17,431 synthesized, 22,734 placed | sign-off size |
-| Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | the same | 50 clusters, 800 cells; 28.8 um | the same | 46 clusters, 736 cells; 24.2 um | the same | 50 clusters, 800 cells; 28.5 um | own spare check |
-| Coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | the same | 100% and 100% | the same | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 with the gated clock bench; 27 and 19 by the locked testbench alone | sign-off mutants |
-| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.5 ps | the same | func 1.7 ps (SS), 0.3 ps (FF); shift 1.8 ps, 0.4 ps (runs R22, R23) | the same | func 1.8 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.9 ps | the same | func 1.2 ps (SS), 0.3 ps (FF); shift 1.4 ps, 0.3 ps | own model check |
+| Target | Limit, 805.66 MHz | Measured, 805.66 MHz | Limit, 1 GHz | Measured, 1 GHz | Limit, derivative | Measured, derivative | Limit, gated SRAM clocks | Measured, gated SRAM clocks | Limit, 1 GHz gated | Measured, 1 GHz gated | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Power on the workload | none | 144.7 mW on 1.1 (run R14, estimate) | none | 179.0 mW (estimate) | none | 144.5 mW (estimate) | at most 120.0 mW | 100.2 mW (estimate), 31% under 1.2's 144.7 mW | at most 140.0 mW | 123.8 mW (estimate), 31% under 1.3's 179.0 mW | sign-off power |
+| Clock | 1241.2 ps | met in func at SS, TT, FF | 1000.0 ps | met in func at SS, TT, FF | 1241.2 ps | met in func at SS, TT, FF | 1241.2 ps | met in func at SS, TT, FF | 1000.0 ps | met in func at SS, TT, FF | sign-off slack |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +80.5 ps (func), +4.63 ns (shift) | slack >= 0 | +54.4 ps (func), +4.651 ns (shift) | slack >= 0 | +72.3 ps (func), +4.586 ns (shift) | slack >= 0 | +82.1 ps (func), +4.779 ns (shift) | slack >= 0 | +39.5 ps (func), +4.645 ns (shift) | sign-off slack |
+| Hold at SS and FF | slack >= 0 | +43.4 ps at SS, +13.1 ps at FF | slack >= 0 | +33.1 ps at SS, +10.3 ps at FF | slack >= 0 | +37.5 ps at SS, +12.7 ps at FF | slack >= 0 | +34.2 ps at SS, +16.1 ps at FF | slack >= 0 | +32.9 ps at SS, +12.7 ps at FF | sign-off slack |
+| Uncertainty, setup and hold | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | 37 ps, 8 ps | as constrained | sign-off sdc |
+| Port budgets | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 450 ps, `tob_*` 500 ps | as constrained | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 560 ps, `tob_*` 620 ps | as constrained | `upd_*` 450 ps, `tob_*` 500 ps | as constrained | sign-off sdc |
+| Timing exceptions | each with a reason | 4, the case analyses of the test pins | each with a reason | the same 4 | each with a reason | the same 4 | each with a reason | the same 4 | each with a reason | the same 4 | sign-off exceptions |
+| Clock insertion delay | at most 350 ps | 288.3 ps func, 287.3 ps shift (SS) | at most 350 ps | 296.2 ps func, 297.2 ps shift (SS) | at most 350 ps | 307.7 ps func, 302.2 ps shift (SS) | at most 350 ps | 297.6 ps func, 294.6 ps shift (SS), SRAM pins included | at most 350 ps | 313.2 ps func, 310.4 ps shift (SS), SRAM pins included | own clock script |
+| Clock skew | at most 80 ps | 34.9 ps (SS) | at most 80 ps | 37.1 ps (SS) | at most 80 ps | 40.4 ps (SS) | at most 80 ps | 38.1 ps (SS); SRAM clock pins' slew 39.2 ps (SS), 26.1 ps (TT) | at most 80 ps | 36.7 ps (SS); SRAM clock pins' slew 39.0 ps (SS), 26.1 ps (TT) | own clock script |
+| Port registers' clock arrival | within 5% of the period of the mean | 8.5 ps (SS), 10.2 ps (FF) | the same | 15.1 ps (SS), 17.5 ps (FF) | the same | 19.2 ps (SS), 12.0 ps (FF) | the same | 13.4 ps (SS), 11.9 ps (FF) | the same | 17.9 ps (SS), 9.7 ps (FF) | sign-off clocks |
+| SLVT cells | at most 25% | 0% | at most 25% | 0% | at most 25% | 0% | at most 25% | 0% | at most 25% | 0% | own utilization script |
+| Update-to-output latency | fixed, at most 24 cycles | 20 cycles (24.8 ns) | the same | 20 cycles (20.0 ns) | the same | 20 cycles (24.8 ns) | the same | 20 cycles (24.8 ns) | the same | 20 cycles (20.0 ns) | bench |
+| Throughput | one update per 4 cycles | 4.0 cycles per update | the same | 4.0 cycles per update | the same | 4.0 cycles per update | the same | 4.0 cycles per update | the same | 4.0 cycles per update | bench, workload run |
+| Static IR drop | at most 3% a rail | VDD 2.61%, VSS 2.33% (estimate) | at most 3%, SRAM power x 1000/805.66 | VDD 2.88% (20.1 mV), VSS 2.65% (estimate) | at most 3% a rail | VDD 2.24% (15.7 mV), VSS 2.27% (estimate) | at most 3% a rail | VDD 1.80% (12.6 mV), VSS 1.69% (estimate) | at most 3%, SRAM power x 1000/805.66 | VDD 2.24% (15.7 mV), VSS 2.08% (estimate) | sign-off ir |
+| Feed points | M7, 40 um pitch a rail | 35 a rail, all on a 40 um lattice | the same | the same points | the same | 30 a rail, all on a 40 um lattice | the same | the block's 35 a rail | the same | the block's 35 a rail | flow, sign-off ir |
+| Layers above M7 in the GDS | none | 0 shapes on V7, M8, V8, M9 | none | 0 shapes | none | 0 shapes | none | 0 shapes | none | 0 shapes | own layer and mask checks |
+| Outline | 48,653 to 48,654 um2, 3:2 | die 270.162 x 180.090 um, core 265.842 x 175.770 um | the same | the same; ports, pins, pin order and outline equal to 1.1 | the slot's, at most 41,421 um2 | die 229.986 x 180.090 um (41,418 um2, 85% of 1.1's), core 225.666 x 175.770 um; ports and pin order of 1.1 | release 1.1's die | the same; ports, pins, pin order and outline equal to 1.1 | release 1.1's die | the same; ports, pins, pin order and outline equal to 1.1 | sign-off goals, frozen |
+| Starting utilization | 52% | 51.9% at the floorplan, 53.2% final | reported | 51.9% at the floorplan, 53.2% final | reported | 61.1% at the floorplan, 62.5% final | 52% | 51.9% at the floorplan, 53.1% final | reported | 51.9% at the floorplan, 53.0% final | flow, own script |
+| DRC, LVS, router | clean | 0 judged markers, LVS pass, 0 violations; every window read on 1.1 (run R13), every window of the ECO's nets on 1.2 (run R17) | clean | 0 judged markers, LVS pass, 0 violations; 507 of 532 windows read (runs R20, R22, R26, R31) | clean | 0 judged markers, LVS pass, 0 violations; 388 of 437 windows read (runs R26, R31) | clean | 0 judged markers, LVS pass, 0 violations; 280 of 532 windows read (runs R29, R31) | clean | 0 judged markers, LVS pass, 0 violations; 107 of 532 windows read (run R32) | sign-off drc, lvs, routing |
+| Cells | at most 1.5 x 36,000 | 17,611 synthesized, 23,349 placed | the same | 17,574 synthesized, 23,601 placed | the same | 17,611 synthesized, 23,029 placed | the same | 17,431 synthesized, 22,734 placed | the same | 17,645 synthesized, 23,056 placed | sign-off size |
+| Spare cells | reach of 30 um | 50 clusters, 800 cells, 7 used; farthest logic cell 29.3 um | the same | 50 clusters, 800 cells; 28.8 um | the same | 46 clusters, 736 cells; 24.2 um | the same | 50 clusters, 800 cells; 28.5 um | the same | 50 clusters, 800 cells; 28.5 um | own spare check |
+| Coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | the same | 100% and 100% | the same | 100% and 100% | the same | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 with the gated clock bench; 27 and 19 by the locked testbench alone | the same | 28 of 30, 20 of 20 with the gated clock bench; 27 and 19 by the locked testbench alone | sign-off mutants |
+| Timing models against the block | within 5 ps or 1% | func 2.0 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.5 ps | the same | func 1.7 ps (SS), 0.3 ps (FF); shift 1.8 ps, 0.4 ps (runs R22, R23) | the same | func 1.8 ps (SS), 0.5 ps (FF); shift 2.1 ps, 0.9 ps | the same | func 1.2 ps (SS), 0.3 ps (FF); shift 1.4 ps, 0.3 ps | the same | func 1.3 ps (SS), 0.3 ps (FF); shift 1.3 ps, 0.4 ps | own model check |
 
 Release 1.2 also holds its ECO to release 1.1: 0 cells added, removed, moved
 or resized and 18 nets rerouted (sign-off frozen and goals), base layers, pins,
@@ -114,8 +117,22 @@ block's, it reads the block's SDC, and its build is under `build/lp`. It draws
 100.2 mW on the workload, 31% less than release 1.2 and under the goal of at
 most 120.0 mW. The layer digest of release 1.4
 (`handoff/compact/price_index_layers.digest`, from the GDS of run R24) is
-checked by `make signoff`. The commits after 3b715e0 change only run records
-and this README.
+checked by `make signoff`.
+
+Release 1.6, the 1 GHz grade with gated SRAM clocks
+(`signoff/price_index_1g_lp.toml`), is signed off: it passes the whole
+sign-off with the power goal, its release bars with nothing open and every own
+check of the project (run R32, in the main checkout with the flow of commit
+7df4566; a run of `make signoff` from a clean checkout is to follow). It is
+release 1.5's copy with no patch of its own: both forms of the record read met
+their gate enables at 1000 ps on the placed trial, and the one-bank form was
+chosen (specification, section 6.11). Its settings are `flow/settings_1g_lp.mk`
+over the grade's, it reads the grade's SDC on release 1.1's grid, and its
+build is under `build/1g_lp`. It draws 123.8 mW on the workload, 31% less than
+release 1.3 and under the goal of at most 140.0 mW, and its global route ends
+with no gcell edge over the reserve. The layer digest of release 1.5
+(`handoff/lp/price_index_layers.digest`, from the GDS of run R29) is checked
+by `make signoff`.
 
 Closed: the specification and review tables, both Murphi models, the reference
 model, the RTL at full size with NUM_INSTRUMENTS = 64, the testbench with ten
@@ -130,12 +147,27 @@ the 1 GHz grade's trial, grid, layout, views, own checks and sign-off
 (runs R19, R22 and R23), the layer digest of release 1.3 checked by
 `make signoff`, and the narrow derivative's floorplan, grid, layout, views,
 own checks and sign-off (runs R24 and R25), the layer digest of release 1.4,
-and release 1.5's gates, one-bank record read, read-data and gated clock
+release 1.5's gates, one-bank record read, read-data and gated clock
 benches, layout, views, own checks, power record and sign-off (runs R27 to
-R30).
+R30), the layer digest of release 1.5, and release 1.6's enable budgets of
+both record-read forms, layout with no global-route overflow, grid, views,
+own checks, power record and sign-off (runs R32 and R33).
 
 Open, and weak points:
 
+- Release 1.6's margins at 1 GHz: setup at SS is +39.5 ps and hold at FF
+  +12.7 ps (sign-off), and hold at FF at the macro inputs, timed by the
+  router on the final layout, +13.6 ps at the least (MP2 `wd_in[80]`, run
+  R32). Its global route ends with no edge over the reserve only with the
+  anchor select's and the MP read data's cells padded two levels deep and the
+  setup repair after the first route in few-cell steps; its tightest area,
+  at MP1's pin edge, reads 109% of what detailed routing can fill. The plan's
+  lever of placing MP2's and MP3's pointer select by their pins has no cells
+  to place, since synthesis pairs MP0 with MP3 and MP1 with MP2 in every
+  select cell (run R32). Its enable budgets on the placed trial rest on an
+  estimate of the gates' delay at the macros' clock pins (40 ps of clock slew,
+  placed loads); the final layout's enables meet setup by +82.6 ps at the
+  least. Its gated clock bench and mutants stand as release 1.5's below.
 - Release 1.5's gated clock bench is an extra bench of its configuration, and
   an extra bench does not count at a release. The two mutants in the gating
   logic that only it catches (a gate's test pin inverted, an MP enable stuck
@@ -163,7 +195,9 @@ Open, and weak points:
   old markers; its logs are gone, so that lever's reading is not confirmed.
 - Eight seeded sign-off DRC runs read 280 of the 532 windows of release 1.5's
   layout with no judged marker, 171 of the 283 in the logic channels (runs
-  R29 and R31). The other 252 are open.
+  R29 and R31), and more seeded runs are going on. The default draw of
+  release 1.6's sign-off read 107 of its 532 windows (run R32). The other
+  windows of both layouts are open.
 - The plan places the pointer-select logic of MP2 and MP3 in channel
   mid2:leaf1 of the derivative. It is not met: every form tried (a region for
   the cells that only MP2 and MP3 feed, strips beside the MP pins, and the
@@ -305,10 +339,11 @@ The command that CI runs, and the one to run before a landing:
 It checks that the committed test cases equal the reference model's, runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the
 released sources, on the patched copy of release 1.2, on the 1 GHz grade's
-copy and on release 1.5's copy, runs the read-data bench on the copies of 1.2
-and 1.5 and the gated clock bench on 1.5's (and sees both fail on their bad
-copies), takes the flow of the block, of the grade, of the narrow derivative
-and of release 1.5 through global placement, holds each placed design to its floorplan targets
+copy, on release 1.5's copy and on release 1.6's at 1.0 ns, runs the
+read-data bench on the copies of 1.2, 1.5 and 1.6 and the gated clock bench on
+1.5's and 1.6's (and sees both fail on their bad copies), takes the flow of
+the block, of the grade, of the narrow derivative, of release 1.5 and of
+release 1.6 through global placement, holds each placed design to its floorplan targets
 (and sees the derivative's check fail on a wrong die), proves each placed
 netlist equal to its RTL, and runs the early sign-off on each placed DEF.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
@@ -316,9 +351,12 @@ hand-off views, runs the project's own scripts and the full sign-off, does the
 same for the release 1.2 ECO on that layout (`make eco1-signoff`, with the
 1.2 layer digest), then for the 1 GHz grade (`make 1g-signoff`, with the 1.3
 layer digest), for the narrow derivative (`make compact-signoff`, with the 1.4
-layer digest) and for release 1.5 (`make lp-signoff`). Any flow or check
-target runs on the grade as `make 1g-TARGET`, on the derivative as
-`make compact-TARGET` and on release 1.5 as `make lp-TARGET`.
+layer digest), for release 1.5 (`make lp-signoff`, with the 1.5 layer digest)
+and for release 1.6 (`make 1g-lp-signoff`). Any flow or check target runs on
+the grade as `make 1g-TARGET`, on the derivative as `make compact-TARGET`, on
+release 1.5 as `make lp-TARGET` and on release 1.6 as `make 1g-lp-TARGET`;
+`make 1g-lp-enable-paths` reports the gate enables, the grade's groups and,
+on the final layout, hold at FF at the enables and macro inputs.
 `make model` runs the Murphi models, and `make formal-mutants` and
 `make formal-mutants-eco1` the mutant proofs on the released RTL and on the
 patched copy (all outside CI).
