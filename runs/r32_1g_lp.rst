@@ -29,7 +29,10 @@ copy; the survivors are ``d_instrument[3]`` inverted and ``phase[0]`` inverted
 in the load of ``root_found_q``. ``make read-data-1g-lp`` passed 12 runs with
 the read data of every memory poisoned outside read cycles, and ``make
 gating-1g-lp`` passed 6 runs, every macro clocked at exactly its enabled edges
-and enabled only in its phases (record read in phase 0).
+and enabled only in its phases (record read in phase 0). The release's copy
+equals release 1.5's file for file (no patch of its own), so the bad copies
+of both benches, made from 1.5's copy, are the release's too; ``make
+read-data-bad`` and ``make gating-bad`` fail on them in CI.
 
 2 Placed trial
 ==============
@@ -55,7 +58,10 @@ folder (``build/1g_lpg``).
    worst setup of the block          +41.4                +47.9                  +21.8
    ================================  ===================  =====================  ===================
 
-The one-bank form was chosen. The first sixteen-bank trial, with the first
+The reports are committed beside this record:
+``r32_1g_lp_enable_paths_6_place.txt`` (one-bank form, final settings) and
+``r32_1g_lp_sixteen_bank_enable_paths_6_place.txt`` (sixteen-bank form). The
+one-bank form was chosen. The first sixteen-bank trial, with the first
 settings, read +192.5 ps at its worst gate enable and +27.0 ps of worst setup.
 The place stage's own report, with ideal clocks and no clock slew, read
 +72.2 ps on the first settings and +78.7 ps on the final ones.
@@ -151,7 +157,8 @@ to 313.2 ps. ``make 1g-lp-enable-paths ENABLE_PATHS_STAGE=13_final`` timed the
 enables and macro inputs on the extracted layout: setup at SS at the gates'
 enables +82.6 ps at the least (REC3, from LB's read data), hold at FF at the
 enables +118.3 ps and at the macro inputs +13.6 ps at the least (MP2
-``wd_in[80]``; every macro's worst input is listed in the report).
+``wd_in[80]``); ``r32_1g_lp_enable_paths_13_final.txt`` beside this record
+lists every gate's enable and every macro's worst input.
 
 6 Power record
 ==============
