@@ -135,4 +135,9 @@ R29.
         attempts, sign-off PASS,                                    final settings
         own checks PASS, power
         record
+   R33  release 1.6: make         +39.5 ps     0        +12.7 ps    0, as R32         0      as R32; GDS of 1.1 to 1.5
+        signoff of the six                              (FF)                                 equal to R14's, R18's,
+        releases, every own                                                                  R19's, R24's and R29's,
+        check and the release                                                                1.6's to R32's
+        bars PASS
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

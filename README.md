@@ -36,8 +36,9 @@ three releases above), and equal those of run R24. The figures of release 1.5
 (gated SRAM clocks) come from run R30 (`make signoff` from a clean checkout of
 commit 3b715e0, which built it after the four releases above), and equal
 those of run R29. The figures of release 1.6 (the 1 GHz grade with gated SRAM
-clocks) come from run R32, its sign-off in the main checkout with the flow of
-commit 7df4566; a run of `make signoff` from a clean checkout is to follow. Figures that rest on the SRAMs' typical-only timing view or
+clocks) come from run R33 (`make signoff` from a clean checkout of commit
+44b957e, which built it after the five releases above), and equal those of
+run R32. Figures that rest on the SRAMs' typical-only timing view or
 on their estimated power are estimates.
 
 | Target | Limit, 805.66 MHz | Measured, 805.66 MHz | Limit, 1 GHz | Measured, 1 GHz | Limit, derivative | Measured, derivative | Limit, gated SRAM clocks | Measured, gated SRAM clocks | Limit, 1 GHz gated | Measured, 1 GHz gated | Source |
@@ -122,8 +123,7 @@ checked by `make signoff`.
 Release 1.6, the 1 GHz grade with gated SRAM clocks
 (`signoff/price_index_1g_lp.toml`), is signed off: it passes the whole
 sign-off with the power goal, its release bars with nothing open and every own
-check of the project (run R32, in the main checkout with the flow of commit
-7df4566; a run of `make signoff` from a clean checkout is to follow). It is
+check of the project (run R33, commit 44b957e, from a clean checkout). It is
 release 1.5's copy with no patch of its own: both forms of the record read met
 their gate enables at 1000 ps on the placed trial, and the one-bank form was
 chosen (specification, section 6.11). Its settings are `flow/settings_1g_lp.mk`
@@ -132,7 +132,8 @@ build is under `build/1g_lp`. It draws 123.8 mW on the workload, 31% less than
 release 1.3 and under the goal of at most 140.0 mW, and its global route ends
 with no gcell edge over the reserve. The layer digest of release 1.5
 (`handoff/lp/price_index_layers.digest`, from the GDS of run R29) is checked
-by `make signoff`.
+by `make signoff`. The commits after 44b957e change only run records, report
+excerpts and this README.
 
 Closed: the specification and review tables, both Murphi models, the reference
 model, the RTL at full size with NUM_INSTRUMENTS = 64, the testbench with ten
@@ -261,6 +262,14 @@ and core margin are settings of the floorplan stage.
 
 ## Release
 
+Release 1.6 is commit 44b957e, the 1 GHz grade of release 1.3 with gated SRAM
+clocks and a record read of one bank a frame: the same function, latency
+(20.0 ns), ports, pins, pin order, outline, clocks, port budgets and modes at
+1000 ps, at 123.8 mW on the workload against 179.0 mW (integration notes,
+section 13). Its views are in `handoff/1g_lp/` (LEF and pin order equal to
+1.3's), and `make 1g-lp-handoff` builds them with the GDS, netlist and SPEF.
+Releases 1.1 to 1.5 stay as released.
+
 Release 1.5 is commit 3b715e0, release 1.2 with gated SRAM clocks and a record
 read of one bank a frame: the same function, latency, ports, pins, pin order,
 outline, clocks, port budgets and modes at 805.66 MHz, at 100.2 mW on the
@@ -319,6 +328,10 @@ release 1.1 stay in `handoff/`.
 | 1.5 | R30 | 3b715e0 | `make signoff` (1.1, the ECO, the grade, the derivative and 1.5) | SIGNOFF PASS five times, own checks PASS on all five; GDS of 1.1 to 1.4 equal to R14's, R18's, R19's and R24's, and 1.5's to R29's |
 | 1.5 | R30 | 3b715e0 | `signoff run signoff/price_index_lp.toml --release` | SIGNOFF PASS, nothing open |
 | 1.5 | R31 | 3b715e0 | seeded `--only drc` runs of 1.5, the derivative and the grade | every run PASS; 280 of 532, 388 of 437 and 507 of 532 windows read |
+| 1.6 | R32 | 7df4566 | placed trials of both record reads, `make 1g-lp-signoff-record`, `make 1g-lp-own-checks` | SIGNOFF PASS, own checks PASS, 123.85 mW, 0 gcell edges over |
+| 1.6 | R33 | 44b957e | `make signoff` (1.1, the ECO, the grade, the derivative, 1.5 and 1.6) | SIGNOFF PASS six times, own checks PASS on all six; GDS of 1.1 to 1.5 equal to R14's, R18's, R19's, R24's and R29's, and 1.6's to R32's |
+| 1.6 | R33 | 44b957e | `signoff run signoff/price_index_1g_lp.toml --release` | SIGNOFF PASS, nothing open |
+| 1.6 | R34 | 44b957e | seeded `--only drc` runs of 1.6 and 1.5 | every run PASS so far; going on |
 
 Release 1.0 (commit 3f059b6) had no spare cells. Its figures were +54.2 ps of
 setup at SS, +14.6 ps of hold at FF, 298.2 ps of insertion delay and 38.0 ps
