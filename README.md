@@ -168,7 +168,11 @@ Open, and weak points:
   select cell (run R32). Its enable budgets on the placed trial rest on an
   estimate of the gates' delay at the macros' clock pins (40 ps of clock slew,
   placed loads); the final layout's enables meet setup by +82.6 ps at the
-  least. Its gated clock bench and mutants stand as release 1.5's below.
+  least. The own clock check's worst clock slew is 116.9 ps at SS (107.3 ps
+  at TT) at the input of a leaf buffer of the tree, a pin that sign-off's
+  60 ps limit at TT does not judge (41.3 ps at the sinks); release 1.1 reads
+  93.1 ps (85.8 ps) there. Its gated clock bench and mutants stand as release
+  1.5's below.
 - Release 1.5's gated clock bench is an extra bench of its configuration, and
   an extra bench does not count at a release. The two mutants in the gating
   logic that only it catches (a gate's test pin inverted, an MP enable stuck
