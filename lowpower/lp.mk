@@ -55,6 +55,12 @@ lp-%: $(LP_STAMP)
 lp-function: $(LP_STAMP)
 	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(LP_DIR)/signoff/function
 
+# The formal proofs of the surviving mutants on the release's copy, which
+# release 1.6's copy equals file for file. Outside CI, like make formal-mutants.
+.PHONY: formal-mutants-lp
+formal-mutants-lp: $(LP_STAMP)
+	$(MAKE) --no-print-directory formal-mutants FORMAL_DIR=build/formal_lp FORMAL_RTL=$(LP_SRC)/rtl
+
 # ==============================================================================
 # Own checks on the release's layout
 # ==============================================================================

@@ -48,6 +48,24 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+// The gate in front of each SRAM clock pin from release 1.5 (LVT). Its output
+// drives a macro's clock pin, which the proof cuts out and compares as a
+// port, so no register stands behind it for the clock gate transform. Each
+// step of the proof is one cycle of clk, and the gate passes that cycle's
+// rising edge exactly when ENA or SE is high at it, so here the gate gives the
+// pin that value: the compared pin reads whether the macro is clocked in the
+// cycle.
+module ICGx6p67DC_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  assign GCLK = ENA | SE;
+
+endmodule
+
 // ============================================================================
 // Macros
 // ============================================================================
