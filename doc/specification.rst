@@ -1210,7 +1210,7 @@ clock tree are taken as in release 1.3.
    SRAM estimate added by sign-off   103.16       103.16       103.16
    macros' Liberty power             69.35        25.26        15.38
    logic and clock tree              6.50         6.50         6.50
-   block                             179.00       134.92       125.04
+   block                             179.01       134.92       125.04
    ================================  ===========  ===========  ==============
 
 Both forms meet the goal of at most 140.0 mW; the one-bank read is wanted

@@ -179,7 +179,8 @@ Open, and weak points:
   at 1) are survivors for the locked testbench, which catches 27 of 30 and 19
   of 20 alone (run R29). The other two survivors of its draw,
   `d_instrument[3]` inverted and `phase[0]` inverted in the load of
-  `root_found_q`, have no proof on release 1.5's copy.
+  `root_found_q`, are proved to change no output or macro pin on release
+  1.5's copy, which release 1.6's equals (`make formal-mutants-lp`, run R34).
 - The read-data bench of release 1.5 sees a stale take only when it changes a
   compared record: a take whose effect is masked, a random value that happens
   to equal the held word, or a take two cycles late after another read of the
@@ -248,8 +249,9 @@ Open, and weak points:
   grade's copy, which equals the patched one. Neither can be seen at the
   ports. The six survivors of the draws of the default and of seeds 3 and 4
   have a formal proof from reset that no output or macro pin changes, on the
-  released RTL (`make formal-mutants`, run R03) and on the patched copy
-  (`make formal-mutants-eco1`), among them `c_insert` inverted, which
+  released RTL (`make formal-mutants`, run R03), on the patched copy
+  (`make formal-mutants-eco1`) and on release 1.5's copy (`make
+  formal-mutants-lp`, run R34), among them `c_insert` inverted, which
   `d_insert` now reads. The proofs hold the scan pins low.
 - The project's own proof of the 1.2 netlist against the patched RTL pairs the
   spare flop with `u_ingress.d_insert` by name, from the register list that the
@@ -374,9 +376,10 @@ the grade as `make 1g-TARGET`, on the derivative as `make compact-TARGET`, on
 release 1.5 as `make lp-TARGET` and on release 1.6 as `make 1g-lp-TARGET`;
 `make 1g-lp-enable-paths` reports the gate enables, the grade's groups and,
 on the final layout, hold at FF at the enables and macro inputs.
-`make model` runs the Murphi models, and `make formal-mutants` and
-`make formal-mutants-eco1` the mutant proofs on the released RTL and on the
-patched copy (all outside CI).
+`make model` runs the Murphi models, and `make formal-mutants`,
+`make formal-mutants-eco1` and `make formal-mutants-lp` the mutant proofs on
+the released RTL, on the patched copy and on release 1.5's copy (all outside
+CI).
 
 ## Tools
 
