@@ -1271,7 +1271,9 @@ the sixteen-bank form is the copy with 1.5's gates alone.
    worst setup of the block                         +47.9                   +21.8
    ==============================  ===============  ======================  ======================
 
-The sixteen-bank form's budgets lie within 4 ps of those given. In the
+The sixteen-bank form's budgets lie within 4 ps of those given. The budget,
+arrival and slack of each of the 24 enables in both forms stand in the
+reports of run R32. In the
 one-bank form the worst record enable starts at LB's read data (REC1, +124.4
 ps); in the sixteen-bank form every record enable starts at the phase counter.
 The plan had put both forms at about -11 and -10 ps, scaling release 1.5's
