@@ -41,7 +41,7 @@ together.
    power                 144.36 mW    144.39 mW
    ====================  ===========  ===========
 
-The other figures of the run are in the README's table of targets and results.
+The other figures of the run are in the release notes, section 2.
 The layout, the drop, the clock tree figures and the own checks' figures equal
 those of runs R07 and R08, and the mutant check caught 28 of 30 and 20 of 20,
 as in run R03. The pictures runs/layout.png and runs/grid.png are those of this
