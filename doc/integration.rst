@@ -16,8 +16,9 @@ is the specification's figure.
 
 Sections 1 to 9 give the 805.66 MHz block (releases 1.1 and 1.2). Section 10
 gives what differs in the 1 GHz grade (release 1.3), section 11 what differs
-in the narrow derivative (release 1.4), and section 12 what differs in the
-release with gated SRAM clocks (release 1.5).
+in the narrow derivative (release 1.4), section 12 what differs in the
+release with gated SRAM clocks (release 1.5), and section 13 what differs in
+the 1 GHz grade with gated SRAM clocks (release 1.6).
 
 1 Views
 =======
