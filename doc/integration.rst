@@ -270,8 +270,9 @@ The other 49 spare flops and 644 spare gates stay free for later ECOs.
 - The LEF abstract obstructs the whole die on M1 to M7, as section 3 says.
 - In run R24 the sign-off DRC of release 1.4 judged no violation. The 87,175
   markers of stock rules that it also reports are not judged. Seeded runs of
-  the DRC read 365 of the derivative's 437 windows (run R26); the other 72 are
-  open.
+  the DRC read 401 of the derivative's 437 windows, 512 of the grade's 532,
+  427 of release 1.5's 532 and 426 of release 1.6's 532, none with a judged
+  marker (runs R26, R31 and R34). The other windows are open.
 
 10 The 1 GHz grade (release 1.3)
 ================================

@@ -237,8 +237,8 @@ shift, which is taken from the report of run R25.
                                                                order and outline equal to 1.1
    Starting utilization                reported                51.9% at the floorplan, 53.2% final     flow, own script
    DRC, LVS, router                    clean                   0 judged markers, LVS pass, 0           sign-off drc, lvs,
-                                                               violations; 507 of 532 windows read     routing
-                                                               (runs R20, R22, R26, R31)
+                                                               violations; 512 of 532 windows read     routing
+                                                               (runs R20, R22, R26, R31, R34)
    Cells                               at most 1.5 x 36,000    17,574 synthesized, 23,601 placed       sign-off size
    Spare cells                         reach of 30 um          50 clusters, 800 cells; 28.8 um         own spare check
    Coverage                            90% of lines and        100% and 100%                           sign-off coverage
@@ -313,8 +313,8 @@ equal those of run R24.
                                                                175.770 um; ports and pin order of 1.1
    Starting utilization                reported                61.1% at the floorplan, 62.5% final     flow, own script
    DRC, LVS, router                    clean                   0 judged markers, LVS pass, 0           sign-off drc, lvs,
-                                                               violations; 388 of 437 windows read     routing
-                                                               (runs R26, R31)
+                                                               violations; 401 of 437 windows read     routing
+                                                               (runs R26, R31, R34)
    Cells                               at most 1.5 x 36,000    17,611 synthesized, 23,029 placed       sign-off size
    Spare cells                         reach of 30 um          46 clusters, 736 cells; 24.2 um         own spare check
    Coverage                            90% of lines and        100% and 100%                           sign-off coverage
@@ -392,8 +392,8 @@ TT and +4.767 ns at FF.
                                                                order and outline equal to 1.1
    Starting utilization                52%                     51.9% at the floorplan, 53.1% final     flow, own script
    DRC, LVS, router                    clean                   0 judged markers, LVS pass, 0           sign-off drc, lvs,
-                                                               violations; 280 of 532 windows read     routing
-                                                               (runs R29, R31)
+                                                               violations; 427 of 532 windows read     routing
+                                                               (runs R29, R31, R34)
    Cells                               at most 1.5 x 36,000    17,431 synthesized, 22,734 placed       sign-off size
    Spare cells                         reach of 30 um          50 clusters, 800 cells; 28.5 um         own spare check
    Coverage                            90% of lines and        100% and 100%                           sign-off coverage
@@ -478,8 +478,8 @@ those of run R32.
                                                                order and outline equal to 1.1
    Starting utilization                reported                51.9% at the floorplan, 53.0% final     flow, own script
    DRC, LVS, router                    clean                   0 judged markers, LVS pass, 0           sign-off drc, lvs,
-                                                               violations; 107 of 532 windows read     routing
-                                                               (run R32)
+                                                               violations; 426 of 532 windows read     routing
+                                                               (runs R32, R34)
    Cells                               at most 1.5 x 36,000    17,645 synthesized, 23,056 placed       sign-off size
    Spare cells                         reach of 30 um          50 clusters, 800 cells; 28.5 um         own spare check
    Coverage                            90% of lines and        100% and 100%                           sign-off coverage
@@ -562,7 +562,8 @@ commands and verdicts.
                                                                              R19's, R24's and R29's, and 1.6's to R32's
    1.6        R33   44b957e  ``signoff run signoff/price_index_1g_lp.toml    SIGNOFF PASS, nothing open
                              --release``
-   1.6        R34   44b957e  seeded ``--only drc`` runs of 1.6 and 1.5       every run PASS so far; going on
+   1.6        R34   44b957e  seeded ``--only drc`` runs of 1.6, 1.5, the     every run PASS; 426 of 532, 427 of 532, 401 of
+                             derivative and the grade                        437 and 512 of 532 windows read
    =========  ====  =======  ==============================================  ==============================================
 
 10 State and open items
@@ -658,10 +659,10 @@ release, with their figures and the runs that measured them.
   channel B), and the detailed route ends with 0 violations. The
   pointer-select logic of all four MP banks crowds channel A at MP1's pin edge.
 - The grade's drop on VDD is 20.1 mV, 0.1 mV over the aim of 20 mV and within
-  the limit of 21 mV, and its hold at FF is +10.3 ps. Fifty-two seeded sign-off
-  DRC runs read 507 of the 532 windows of the grade's layout with no judged
-  marker (runs R20, R22, R26 and R31). The other 25, most at the die's edge and
-  over the SRAM columns, are open.
+  the limit of 21 mV, and its hold at FF is +10.3 ps. Sixty-one sign-off DRC
+  runs (the default draw and 60 seeds) read 512 of the 532 windows of the
+  grade's layout with no judged marker (runs R20, R22, R26, R31 and R34). The
+  other 20, most at the die's edge and over the SRAM columns, are open.
 
 10.5 Release 1.4
 ----------------
@@ -677,9 +678,10 @@ release, with their figures and the runs that measured them.
   global-route area (channel leaf2:leaf3) reads 113% of what detailed routing
   can fill, and small changes upstream, such as BUFx8 in the whole scan enable
   tree, left one edge over (run R24).
-- Forty-seven seeded sign-off DRC runs read 388 of the 437 windows of the
-  derivative's layout with no judged marker (runs R26 and R31). The other 49,
-  most at the die's west and east edges and over the SRAM columns, are open.
+- Fifty-seven sign-off DRC runs (the default draw and 56 seeds) read 401 of
+  the 437 windows of the derivative's layout with no judged marker (runs R26,
+  R31 and R34). The other 36, most at the die's west and east edges and over
+  the SRAM columns, are open.
 
 10.6 Release 1.5
 ----------------
@@ -705,9 +707,9 @@ release, with their figures and the runs that measured them.
   follows the placement with about 50 ps to the limit. The chip balances it by
   the release's own models. Its flow's drop estimate still counts the SRAM
   power of release 1.1 and reads high.
-- Eight seeded sign-off DRC runs read 280 of the 532 windows of release 1.5's
-  layout with no judged marker, 171 of the 283 in the logic channels (runs R29
-  and R31), and more seeded runs are going on. The other windows are open.
+- Twenty-six sign-off DRC runs (the default draw and seeds 1 to 25) read 427
+  of the 532 windows of release 1.5's layout with no judged marker, 241 of the
+  283 in the logic channels (runs R29, R31 and R34). The other 105 are open.
 
 10.7 Release 1.6
 ----------------
@@ -732,5 +734,6 @@ release, with their figures and the runs that measured them.
   (85.8 ps) there.
 - Its gated clock bench and mutants stand as those of release 1.5
   (section 10.6).
-- The default draw of release 1.6's sign-off read 107 of its 532 windows (run
-  R32), and more seeded runs are going on. The other windows are open.
+- Twenty-three sign-off DRC runs (the default draw and seeds 1 to 22) read 426
+  of the 532 windows of release 1.6's layout with no judged marker, 245 of the
+  283 in the logic channels (runs R32 and R34). The other 106 are open.

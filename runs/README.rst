@@ -21,17 +21,22 @@ layout_compact.png and grid_compact.png are the same pictures of the narrow
 derivative, with LB in the root column's notch, from the layout of run R24,
 which run R25 rebuilt exactly. layout_lp.png is the same picture of release
 1.5, with gated SRAM clocks, from the layout of run R29, which run R30 rebuilt
-exactly.
+exactly, and layout_1g_lp.png that of release 1.6 from the layout of run R32,
+which run R33 rebuilt exactly.
 signoff.csv is written by the sign-off command's ``--record`` option, its rows
 of ``price_index`` in run R11, those of ``price_index_eco1`` on the build that
 run R18 repeated and those of ``price_index_1g`` in run R19, and
 r13_drc_windows.txt and r17_eco1_drc_windows.txt by ``scripts/drc_windows.py``
 (``make drc-windows``) in runs R13 and R17, as are r20_1g_drc_windows.txt in run
 R20, r22_1g_drc_windows.txt in run R22, and r26_compact_drc_windows.txt and
-r26_1g_drc_windows.txt in run R26, and r31_lp_drc_windows.txt,
-r31_compact_drc_windows.txt and r31_1g_drc_windows.txt in run R31. The rows of ``price_index_compact``
-in signoff.csv were written in run R24, and those of ``price_index_lp`` in run
-R29.
+r26_1g_drc_windows.txt in run R26, r31_lp_drc_windows.txt,
+r31_compact_drc_windows.txt and r31_1g_drc_windows.txt in run R31, and
+r34_1g_lp_drc_windows.txt, r34_lp_drc_windows.txt, r34_compact_drc_windows.txt
+and r34_1g_drc_windows.txt in run R34. The enable reports
+r32_1g_lp_enable_paths_*.txt are written by ``make 1g-lp-enable-paths`` in run
+R32. The rows of ``price_index_compact`` in signoff.csv were written in run
+R24, those of ``price_index_lp`` in run R29 and those of
+``price_index_1g_lp`` in run R32.
 
 .. table:: Runs
 
@@ -140,4 +145,10 @@ R29.
         releases, every own                                                                  R19's, R24's and R29's,
         check and the release                                                                1.6's to R32's
         bars PASS
+   R34  sign-off DRC draws of     --           --       --          --                0      426 of 532 windows of
+        the four later layouts,                                                              1.6, 427 of 532 of 1.5,
+        mutant proofs on 1.5's                                                               401 of 437 of the
+        copy, sign-off of 1.5                                                                derivative, 512 of 532 of
+        again                                                                                the grade read; 6 mutants
+                                                                                             proved
    ===  ========================  ===========  =======  ==========  ================  =====  ==========================

@@ -74,10 +74,9 @@ Open, and weak points:
 
 - The sign-off DRC reads 107 of the die's 532 windows a run. Seeded runs read
   every window of release 1.1 (run R13) and of the ECO's nets on 1.2 (run
-  R17), but only 507 of 532 windows of 1.3 (runs R20, R22, R26 and R31), 388
-  of 437 of 1.4 (runs R26 and R31), 280 of 532 of 1.5 (runs R29 and R31) and
-  107 of 532 of 1.6 (run R32). The other windows are open, and seeded runs of
-  1.5 and 1.6 go on (run R34).
+  R17), but only 512 of 532 windows of 1.3, 401 of 437 of 1.4, 427 of 532 of
+  1.5 and 426 of 532 of 1.6 (runs R20 to R34, every run with no judged
+  marker). The other windows are open.
 - Margins are thin. Hold at FF is +13.1 ps on the 805.66 MHz block (run R18),
   +10.3 ps on the grade (run R23), and +12.7 ps on the derivative (run R24) and
   on release 1.6, whose setup at SS is +39.5 ps (run R32). The grade's drop on
