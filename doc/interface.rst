@@ -33,21 +33,21 @@ edge of ``clk``, and every output changes only after it.
 
 .. table:: Ports
 
-   ===========  ====  =====  ======  ==============================================
-   Port         Dir   Width  Clock   Description
-   ===========  ====  =====  ======  ==============================================
-   clk          in    1              core clock, 805.66 MHz (1241.2 ps)
-   rst_n        in    1      clk     synchronous reset, active low
-   upd_valid    in    1      clk     packet valid, one cycle a packet
-   upd_data     in    96     clk     packet (section 4)
-   tob_valid    out   1      clk     record valid, one cycle a record
-   tob_data     out   128    clk     record (section 5), valid with tob_valid
-   scan_clk     in    1              test clock, 100 MHz, scan shift only
-   scan_mode    in    1      static  0 in functional mode, 1 in test
-   scan_en      in    1      static  scan shift enable, 0 in functional mode
-   scan_in      in    8      static  scan chain inputs
-   scan_out     out   8              scan chain outputs
-   ===========  ====  =====  ======  ==============================================
+   ===========  ====  =====  ========  ================================================
+   Port         Dir   Width  Clock     Description
+   ===========  ====  =====  ========  ================================================
+   clk          in    1                core clock, 805.66 MHz (1241.2 ps)
+   rst_n        in    1      clk       synchronous reset, active low
+   upd_valid    in    1      clk       packet valid, one cycle a packet
+   upd_data     in    96     clk       packet (section 4)
+   tob_valid    out   1      clk       record valid, one cycle a record
+   tob_data     out   128    clk       record (section 5), valid with tob_valid
+   scan_clk     in    1                test clock, 100 MHz, scan shift only
+   scan_mode    in    1      static    0 in functional mode, 1 in test
+   scan_en      in    1      static    scan shift enable, 0 in functional mode
+   scan_in      in    8      scan_clk  scan chain inputs, ignored in functional mode
+   scan_out     out   8      scan_clk  scan chain outputs, undefined in functional mode
+   ===========  ====  =====  ========  ================================================
 
 The update stream is valid-only and has no back-pressure. Two packets are always
 at least four cycles apart (``upd_valid`` high in cycle *a* is next high in cycle
@@ -82,7 +82,8 @@ A reset has the following effect.
 
 No packet is accepted while ``rst_n`` is low: a packet with ``upd_valid`` high in
 a cycle in which ``rst_n`` is sampled low is dropped and gets no record. A packet
-in cycle *r* is accepted like any other.
+in cycle *r* is accepted like any other. Packets dropped in reset do not count for
+the spacing of section 2.
 
 The memories are not cleared by reset and hold undefined contents after power-up
 and after a reset. The engine never reports data from a memory word that was not
@@ -104,7 +105,7 @@ Every packet is 96 bits wide. Its fields are given in the table below.
    price        86:55     absolute price in ticks, unsigned
    quantity     54:23     aggregate quantity at the price, unsigned
    order count  22:7      number of orders at the price, unsigned
-   sub-opcode   6:0       configuration request; zero in updates
+   sub-opcode   6:0       configuration request; ignored in updates
    ===========  ========  ===================================================
 
 For configuration packets the fields are used as follows.
